@@ -20,12 +20,9 @@ an error at once while its domain is known to be in reset. Counters count in
 the clock domain of the unit that produces their pulses and are read through
 the bridge of that domain.
 
-The bus will be driven by a UDP engine behind an RGMII Ethernet MAC. The MAC,
-ARP, ICMP and the UDP engine are not built yet. The image holds a placeholder,
-``eth_stub``, that keeps the PHY in reset and the Ethernet pins at safe
-levels (section 2.3). Until the MAC exists, the master port is driven by the
-top-level testbench only, and section 4 defines the protocol that the UDP
-engine will implement.
+The bus master is the register protocol engine behind the RGMII Ethernet
+MAC (section 2.3). It takes one UDP request at a time from the host, runs its
+operations on the bus in order and sends one reply.
 
 2 Pins and Frames
 =================
@@ -111,28 +108,146 @@ one machine cycle at the first bunch crossing of every slice event (section
 from the first input word to the last output word is budgeted in section
 8.1.
 
-2.3 Ethernet Placeholder
-------------------------
+2.3 Ethernet
+------------
 
-The RGMII interface is meant for an external 1000BASE-T PHY in
-internal-delay mode. In this image the pins are driven by ``eth_stub`` as
-listed below. The receive clock is constrained and used, so that the clock
-net and its placement exist before the MAC is written.
+The Ethernet port connects to an external 1000BASE-T PHY over RGMII. The
+board runs at 1 Gb/s full duplex only. The PHY is assumed to be strapped for
+internal-delay mode on both directions, so RXC arrives centred in the
+receive data eye and the image sends TXC edge aligned with its data. This
+strapping is a board setting that this image assumes and cannot check.
 
-============== ============================================
-Port           Level in the placeholder
-============== ============================================
-phy_reset_n    low, the PHY is held in reset
-rgmii_tx_ctl   low
-rgmii_txd[3:0] 0
-rgmii_txc      125 MHz from ODDRX1F (D0 = 1, D1 = 0) on the
-               control clock
-mdc            low
-mdio           released, held high by the pull-up
-rgmii_rxc      clocks a toggle that sets ETH_STATUS bit 0
-rgmii_rx_ctl   rising edges counted in RX_FRAMES
-rgmii_rxd[3:0] not used
-============== ============================================
+The MAC receive side runs on rgmii_rxc, the Ethernet receive domain. It
+captures rgmii_rx_ctl and rgmii_rxd with IDDRX1F, the rising edge carrying
+bits 3:0 of a byte with RX_DV and the falling edge bits 7:4 with RX_DV xor
+RX_ER. Frames pass through a dual-clock frame FIFO of 4096 bytes into the
+control domain, where the protocol engine reads them. The transmit side runs
+on the control clock and drives rgmii_tx_ctl, rgmii_txd and rgmii_txc
+through ODDRX1F.
+
+2.3.1 Frames Received
+~~~~~~~~~~~~~~~~~~~~~
+
+A frame starts with one to seven preamble bytes of 8'h55 and the start
+byte 8'hD5, and its length counts from the destination address to the end
+of the FCS. Every frame is judged by the checks below, in this order, and
+counted once under the first check it fails. A frame that passes all of them
+is counted in RX_FRAMES and handed to the protocol engine without its FCS.
+
+==== ==================================================== ================
+Step Check                                                Counter if failed
+==== ==================================================== ================
+1    no RX_ER while RX_DV is high, and a start byte after RX_PHY_ERRORS
+     the preamble
+2    at least 64 bytes                                    RX_RUNTS
+3    at most 1518 bytes                                   RX_OVERSIZE
+4    FCS correct                                          RX_FCS_ERRORS
+5    room in the frame FIFO for the whole frame           RX_OVERFLOWS
+==== ==================================================== ================
+
+The protocol engine then looks at the frame, as listed below. A frame that
+is not answered is counted once under the first reason that applies.
+
+============================================================ ===================
+Frame                                                        Outcome
+============================================================ ===================
+destination neither the board's MAC address nor broadcast    RX_ADDRESS_DROPS
+broadcast, and not an ARP request                            RX_ADDRESS_DROPS
+EtherType other than 16'h0806 (ARP) and 16'h0800 (IPv4)      RX_PROTOCOL_DROPS
+ARP request (hardware type 1, protocol 16'h0800, lengths 6   ARP reply, counted
+and 4, operation 1) for the board's IP address               in ARP_REPLIES
+any other ARP frame                                          RX_PROTOCOL_DROPS
+IPv4 with version not 4, header length not 5 words, header   RX_IP_ERRORS
+checksum wrong, total length below 28 or beyond the frame,
+more-fragments flag set or fragment offset not 0
+IPv4 to another destination address                         RX_IP_ADDRESS_DROPS
+IPv4 protocol other than 1 (ICMP) and 17 (UDP)               RX_PROTOCOL_DROPS
+ICMP echo request (type 8, code 0) with a correct ICMP       echo reply, counted
+checksum                                                     in ICMP_REPLIES
+ICMP echo request with a wrong ICMP checksum                 RX_IP_ERRORS
+any other ICMP message                                       RX_PROTOCOL_DROPS
+UDP with a length field that disagrees with the IP length    RX_IP_ERRORS
+UDP to a port other than 50001                               RX_PORT_DROPS
+UDP to port 50001                                            register protocol,
+                                                             section 4
+============================================================ ===================
+
+Bytes after the IP total length are padding and are ignored. The UDP
+checksum of a request is not checked, since the FCS covers the link.
+
+2.3.2 Frames Sent
+~~~~~~~~~~~~~~~~~
+
+Every reply goes to the source MAC address, IP address and port of the frame
+it answers, from the board's MAC and IP address. The board keeps no ARP cache
+and sends nothing unasked. Its replies are laid out as follows.
+
+========== ===========================================================
+Reply      Content
+========== ===========================================================
+ARP        operation 2, sender the board's MAC and IP address, target
+           the requester's MAC and IP address from the request
+ICMP echo  type 0, code 0, identifier, sequence number and data of the
+           request, checksum recomputed
+UDP        source port 50001, UDP checksum 0, payload of section 4.1
+all IPv4   version 4, header length 5, DSCP 0, identification 0, flag
+           DF set, TTL 64, header checksum computed
+========== ===========================================================
+
+The MAC sends seven preamble bytes and the start byte, pads a frame shorter
+than 60 bytes with zeros, appends the FCS and leaves at least 12 byte times
+of idle before the next frame. RX_DV is never set during the gap. TX_FRAMES
+counts every frame sent.
+
+The protocol engine handles one frame at a time. Frames that arrive meanwhile
+wait in the frame FIFO, which holds two frames of the largest size. A frame
+that finds no room is dropped as in step 5 above, so a host must not send a
+second request before it has the reply to the first. ARP and echo requests
+that arrive back to back at the minimum gap of 12 byte times are each
+answered while the FIFO has room.
+
+2.3.3 PHY Reset and Management
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+phy_reset_n is low from configuration for 1,250,000 control cycles (10 ms),
+and while CONTROL bit 7 (PHY_RESET) is set. 10 ms is an assumed PHY figure.
+A control reset does not restart this count, so a software reset of the
+board keeps the link up. The MAC does not wait for the PHY: it receives and
+sends whenever its own domain is out of reset.
+
+The management interface is a clause 22 MDIO master on mdc and mdio, driven
+through the MDIO register (section 5.4). mdc runs at 2.5 MHz, the control
+clock divided by 50, and a transaction takes 64 mdc periods (25.6 µs)
+with a 32-bit preamble. mdio is driven on the falling edge of mdc and
+sampled on its rising edge. It is released during the turnaround and data of
+a read, and between transactions, where the pull-up holds it high.
+
+2.3.4 Ethernet Receive Reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Ethernet receive domain has a reset of its own. It is asserted while the
+control domain is in reset, and for 256 control cycles starting 1024 control
+cycles after a write of 1 to CONTROL bit 6 (ETH_RX_RESET), so that the reply
+to that write leaves first. A receive reset also resets the control side of
+the frame FIFO, because it resets both ends of the crossing, as follows:
+
+- a frame being received and every frame waiting in the FIFO are dropped
+  without being counted;
+- a frame that the engine is reading when the reset reaches the control side
+  is cut off and dropped without being counted;
+- a frame that the protocol engine has already read whole is handled as
+  usual, and a request being executed or replied to goes on;
+- ETH_RX_RESETS counts the receive resets, control resets excluded;
+- the receive domain leaves reset within 4 receive clock cycles after the
+  reset ends in the control domain, and a frame whose first preamble byte
+  arrives after that is received as usual.
+
+A control reset resets the receive domain, the frame FIFO, the transmit
+side, the protocol engine and the MDIO master. A frame being sent is cut
+off, a request in execution is abandoned without a reply, LAST and the
+stored reply are cleared, and the MAC and IP addresses return to their
+reset values. The first frame that arrives after the receive domain has left
+reset is received and answered as usual.
 
 3 Register Bus
 ==============
@@ -249,9 +364,10 @@ entry comes round. The banks and the pulse rates they accept are listed
 below.
 
 ========== ==== ====================================================
-Domain     N    Pulses accepted per source
+Bank       N    Pulses accepted per source
 ========== ==== ====================================================
-control    8    one per 8 cycles
+control    8    one per 8 cycles (CLOCK_LOSSES and the MAC counters)
+protocol   16   one per 16 cycles (protocol engine counters)
 algorithm  38   one per cycle for DROPS and INVALIDATED, one per 38
                 cycles for the others
 word       27   three per 27 cycles for SCHEDULE_ERRORS, one per 27
@@ -461,6 +577,10 @@ Bits   Name          Access Meaning
 0      EVENT_RESET   RW     holds the event domain in reset
 1      ALGO_RESET    RW     holds the algorithm domain in reset
 5:2    WORD_RESET    RW     bit 2+w holds word domain w in reset
+6      ETH_RX_RESET  W      resets the Ethernet receive domain for
+                            256 control cycles, 1024 cycles later,
+                            reads 0 (section 2.3.4)
+7      PHY_RESET     RW     holds phy_reset_n low
 8      COUNTER_CLEAR W      clears every counter, reads 0
 31     CONTROL_RESET W      resets the control domain 4096 cycles
                             later, reads 0
@@ -506,28 +626,65 @@ Address Name         Access Reset Domain Content
 5.4 Ethernet Registers
 ----------------------
 
-The Ethernet registers are listed below. In this image only RX_FRAMES can
-count, and it counts rising edges of rgmii_rx_ctl.
+The Ethernet registers are listed below. The counters are those of section
+2.3. The MAC counters RX_FRAMES to RX_OVERFLOWS and TX_FRAMES are kept in
+the control bank, the others in the protocol bank.
 
-======= =============== ====== ============= ======= ===================================
-Address Name            Access Reset         Domain  Content
-======= =============== ====== ============= ======= ===================================
-32'h080 MAC_HIGH        RW     16'h0250      control [15:0] first two bytes of the MAC
-                                                     address
-32'h081 MAC_LOW         RW     32'h4600_0010 control last four bytes of the MAC address
-32'h082 IP_ADDRESS      RW     32'hC0A8_0110 control IPv4 address, 192.168.1.16 at reset
-32'h083 UDP_PORT        R      50001         control [15:0] register protocol port
-32'h084 ETH_STATUS      R      0             control [0] receive clock present, [1] MAC
-                                                     built (0 in this image)
-32'h088 RX_FRAMES       C      0             control frames received
-32'h089 RX_ERRORS       C      0             control frames received with a bad FCS
-32'h08A TX_FRAMES       C      0             control frames sent
-32'h08B REQUESTS        C      0             control requests executed
-32'h08C DUPLICATES      C      0             control requests answered from the stored
-                                                     reply
-32'h08D OUT_OF_SEQUENCE C      0             control requests refused as out of sequence
-32'h08E MALFORMED       C      0             control requests refused as malformed
-======= =============== ====== ============= ======= ===================================
+======= =================== ====== ============= ===================================
+Address Name                Access Reset         Content
+======= =================== ====== ============= ===================================
+32'h080 MAC_HIGH            RW     16'h0250      [15:0] first two bytes of the MAC
+                                                 address
+32'h081 MAC_LOW             RW     32'h4600_0010 last four bytes of the MAC address
+32'h082 IP_ADDRESS          RW     32'hC0A8_0110 IPv4 address, 192.168.1.16 at reset
+32'h083 UDP_PORT            R      50001         [15:0] register protocol port
+32'h084 ETH_STATUS          R      see text      [0] receive clock present, [1] MAC
+                                                 built (1), [2] phy_reset_n, [3]
+                                                 receive domain in reset
+32'h085 MDIO                RW     0             see below
+32'h088 RX_FRAMES           C      0             frames passed to the protocol engine
+32'h089 RX_FCS_ERRORS       C      0             frames with a wrong FCS
+32'h08A TX_FRAMES           C      0             frames sent
+32'h08B REQUESTS            C      0             requests executed
+32'h08C DUPLICATES          C      0             requests answered from the stored
+                                                 reply
+32'h08D OUT_OF_SEQUENCE     C      0             requests refused as out of sequence
+32'h08E MALFORMED           C      0             requests refused as malformed
+32'h08F STATUS_REQUESTS     C      0             status requests answered
+32'h090 RX_PHY_ERRORS       C      0             frames with RX_ER or without a start
+                                                 byte
+32'h091 RX_RUNTS            C      0             frames below 64 bytes
+32'h092 RX_OVERSIZE         C      0             frames above 1518 bytes
+32'h093 RX_OVERFLOWS        C      0             frames dropped for lack of FIFO room
+32'h094 RX_ADDRESS_DROPS    C      0             frames to another MAC address, or
+                                                 broadcast and not ARP
+32'h095 RX_PROTOCOL_DROPS   C      0             frames of an unsupported EtherType,
+                                                 ARP operation, IP protocol or ICMP
+                                                 type
+32'h096 RX_IP_ERRORS        C      0             IPv4, ICMP or UDP header errors
+32'h097 RX_IP_ADDRESS_DROPS C      0             IPv4 to another address
+32'h098 RX_PORT_DROPS       C      0             UDP to another port
+32'h099 ARP_REPLIES         C      0             ARP replies sent
+32'h09A ICMP_REPLIES        C      0             echo replies sent
+32'h09B ETH_RX_RESETS       C      0             receive resets by ETH_RX_RESET
+======= =================== ====== ============= ===================================
+
+A write to MAC_HIGH, MAC_LOW or IP_ADDRESS takes effect for the frames that
+arrive after the reply to that request has been sent. The reply itself still
+carries the old address.
+
+A write to MDIO starts a management transaction with the fields below, and
+is refused with BUSY while a transaction runs. A read returns [31] busy,
+[30] read data valid and [15:0] the data of the last completed read.
+
+======= ============ ===================================================
+Bits    Field        Value
+======= ============ ===================================================
+31:30   operation    2'b01 write, 2'b10 read, others refused with ACCESS
+25:21   PHY address  0 to 31
+20:16   register     0 to 31
+15:0    data         write data, ignored for a read
+======= ============ ===================================================
 
 5.5 Algorithm Registers
 -----------------------
@@ -711,6 +868,16 @@ CONTROL_RESET write                    answered first, with the reset 4096 contr
                                        cycles later
 two requests on the bus                not possible, since the bus takes one access
                                        at a time in request order
+frame arriving while a request runs    waits in the frame FIFO, or is dropped and
+                                       counted in RX_OVERFLOWS when it does not fit
+requests from two hosts                handled one after the other in arrival order
+                                       under the identifier rule of section 4.2
+MAC or IP address write                applied after the reply to its request
+MDIO write while a transaction runs    BUSY, the running transaction goes on
+ETH_RX_RESET write                     answered first, then the receive reset of
+                                       section 2.3.4
+control reset during a request         no reply, LAST and the stored reply cleared
+receive reset during a request         the request runs and is answered
 ====================================== ==============================================
 
 The weight-table rules of the first three rows are checked, cycle by cycle,
@@ -731,7 +898,11 @@ Reset      Seen at the registers
 control    The bus answers RESET. CONTROL, LANE_RESET, SCRATCH and the
            Ethernet registers return to their reset values, which releases
            every software reset. Every counter of every domain is cleared.
-           Event, algorithm and lane registers keep their values.
+           Event, algorithm and lane registers keep their values. The
+           Ethernet side behaves as in section 2.3.4, and phy_reset_n
+           stays high.
+Ethernet   Frames being received or waiting in the frame FIFO are lost
+receive    (section 2.3.4). Registers and counters keep their values.
 event      The event page answers RESET. MARKER_DELAY returns to 0 and
            EVENT_TAG to 8'hFF.
 algorithm  The algorithm page and the weight window answer RESET. The
@@ -758,17 +929,23 @@ The crossings of the control plane are listed below. The multi-bit values
 are qualified by a synchronized level and must reach their destination
 within one destination clock period.
 
-================================== ================ ======= =================================
-Signal                             From             To      Crossing
-================================== ================ ======= =================================
-bridge request                     control          domain  two-flop synchronizer
-address, write flag, write data    control          domain  stable while the request is high,
-                                                            sampled on its synchronized edge
-bridge acknowledge, domain ready   domain           control two-flop synchronizer
-read data, answer code             domain           control stable while the acknowledge is
-                                                            high, sampled on its synchronized
-                                                            edge
-bridge reset, counter clear toggle control          domain  two-flop synchronizer
-PLL lock                           PLL              control two-flop synchronizer
-receive clock toggle, frame toggle Ethernet receive control two-flop synchronizer
-================================== ================ ======= =================================
+================================== ================ ================ ==================================
+Signal                             From             To               Crossing
+================================== ================ ================ ==================================
+bridge request                     control          domain           two-flop synchronizer
+address, write flag, write data    control          domain           stable while the request is high,
+                                                                     sampled on its synchronized edge
+bridge acknowledge, domain ready   domain           control          two-flop synchronizer
+read data, answer code             domain           control          stable while the acknowledge is
+                                                                     high, sampled on its synchronized
+                                                                     edge
+bridge reset, counter clear toggle control          domain           two-flop synchronizer
+PLL lock                           PLL              control          two-flop synchronizer
+receive clock toggle, MAC counter  Ethernet receive control          two-flop synchronizer
+toggles
+frame FIFO write pointer           Ethernet receive control          Gray code, two-flop synchronizer,
+                                                                     advanced only at a frame end
+frame FIFO read pointer            control          Ethernet receive Gray code, two-flop synchronizer
+receive reset                      control          Ethernet receive asserted at once, released through
+                                                                     a two-flop synchronizer
+================================== ================ ================ ==================================
