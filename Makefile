@@ -121,6 +121,9 @@ pnr-summary:
 	python3 tools/pnr_summary.py $(foreach s,$(SEEDS),$(PNR_DIR)/s$(s)/nextpnr.log) \
 	    | tee $(PNR_DIR)/summary.md
 	python3 tools/placement_png.py $(PNR_DIR)/s$(SEED)/routed.json $(PNR_DIR)/placement.png
+	python3 tools/unit_utilization.py $(PNR_DIR)/s$(SEED)/routed.json | tee $(PNR_DIR)/units.md
+	python3 tools/crossing_check.py $(foreach s,$(SEEDS),$(PNR_DIR)/s$(s)/report.json) \
+	    | tee $(PNR_DIR)/crossings.md
 
 bitstream: $(PNR_DIR)/s$(SEED)/routed.json
 	ecppack --compress $(PNR_DIR)/s$(SEED)/$(TOP).config $(PNR_DIR)/s$(SEED)/$(TOP).bit
