@@ -436,5 +436,81 @@ Run                          Checks
 
 All 19 cases of the timed lane bench pass. The receiver moves its delay in a
 CENTRE frame of its own, at one tap per word cycle, so the worst move of 56
-taps ends 58 cycles after the scan decision. The I/O timing of the lanes, the
-marker and the Ethernet pins has no budget yet.
+taps ends 58 cycles after the scan decision. The I/O timing of the lanes and the
+marker has no budget yet. The RGMII budget is given in section 12.
+
+12 RGMII Timing Budget
+======================
+
+12.1 Receive
+------------
+
+The PHY adds the clock delay on the receive side, so RXC reaches the pins
+centred in each half-period data window and the pins are taken by IDDRX1F
+on RXC without a DELAYF. The window at the FPGA balls is derived below from
+the figures of the RGMII specification, version 2.0, for a transmitter with
+the delay inside.
+
+================================================ ========= ======== ==================
+Item                                             Set-up ns Hold ns  Source
+================================================ ========= ======== ==================
+PHY output, data around RXC (TsetupT, TholdT)    1.2       1.2      RGMII 2.0, assumed
+                                                                    met by the PHY
+RXC against RXD and RX_CTL trace mismatch        −0.1      −0.1     board, assumed
+Window at the FPGA balls                         1.1       1.1
+RGMII receiver requirement (TsetupR, TholdR)     1.0       1.0      RGMII 2.0
+Margin of the board                              0.1       0.1
+================================================ ========= ======== ==================
+
+The FPGA must take every receive input inside the 1.1 ns either side of the
+RXC edge at its balls. The clock reaches the IDDRX1F through the PCLKT1_1
+input and a global network, and the data through the input buffer alone.
+With D_clock the delay from the rgmii_rxc ball to the SCLK of an IDDRX1F,
+D_data the delay from its data ball to its D input, and t_SU and t_H the
+set-up and hold times of the IDDRX1F, every receive input must meet the
+condition below.
+
+   t_SU − 1.1 ns ≤ D_clock − D_data ≤ 1.1 ns − t_H
+
+12.2 Transmit
+-------------
+
+The PHY adds the clock delay on the transmit side as well, so the image
+sends TXC edge aligned with the data. TXC comes from an ODDRX1F with D0 at
+1 and D1 at 0, and TX_CTL and TXD from ODDRX1F registers on the same control
+clock. All six pins have the same I/O type (LVCMOS25, fast slew) in bank 1.
+The budget is given below.
+
+================================================ ============== ===================
+Item                                             Value          Source
+================================================ ============== ===================
+Data to TXC skew at the FPGA balls (TskewT)      −0.5 to 0.5 ns RGMII 2.0
+TXC against TXD and TX_CTL trace mismatch        −0.1 to 0.1 ns board, assumed
+FPGA share, data minus TXC clock-to-pad          −0.4 to 0.4 ns
+TXC duty cycle                                   45 to 55 %     RGMII 2.0
+Duty cycle of ref_clk_125                        45 to 55 %     oscillator, assumed
+================================================ ============== ===================
+
+TXC repeats the duty cycle of the control clock at the ODDRX1F, so the
+oscillator figure carries straight to the pin.
+
+12.3 Checks on the Routed Design
+--------------------------------
+
+The budget rests on the routed delays listed below, which the
+out-of-context runs of the MAC do not cover.
+
+===== ============================================================================
+Check Condition
+===== ============================================================================
+1     The five IDDRX1F and six ODDRX1F are placed in the IOLOGIC of their own
+      pads.
+2     D_clock − D_data of rgmii_rx_ctl and rgmii_rxd[3:0] lies inside the window
+      of section 12.1.
+3     The clock-to-pad time of rgmii_tx_ctl and rgmii_txd[3:0] differs from
+      that of rgmii_txc by at most 0.4 ns.
+===== ============================================================================
+
+The insertion delay of the global network is the largest term of check 2.
+If it falls outside the window, the data inputs need a DELAYF of their own,
+or the PHY receive delay is turned off and the delay made up in the FPGA.
