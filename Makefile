@@ -30,8 +30,8 @@ endif
 all: cmodel
 
 # ---------------------------------------------------------------- continuous integration
-TEST_STAGES := model-test cases-check lint check-lpf clock-benches control-bench unit tb-short \
-               synth pack mutants
+TEST_STAGES := model-test cases-check lint check-lpf clock-benches control-bench unit unit-eth \
+               unit-lane-rx-mem tb-short synth pack mutants
 
 test: $(TEST_STAGES)
 	@echo "stages: $(words $(TEST_STAGES)) passed, 0 failed"
@@ -58,12 +58,15 @@ unit-regionizer unit-engine unit-sort: cmodel
 	$(MAKE) -C sim/unit $(patsubst unit-%,%,$(subst engine,pf_engine,$(subst sort,weight_sort,$@)))
 
 control-bench:
-	$(MAKE) -C sim/ctrl all
+	$(MAKE) -C sim/ctrl all BUILD=$(B)/ctrl
 
 clock-benches:
 	sim/prims/run.sh
+	LANE_RX_TIMED_OUT=$(B)/clk/lane_rx_timed sim/lane_rx_timed/run.sh
 
 -include sim/top/tb.mk
+include sim/eth/eth.mk
+include sim/unit/lane_rx_mem/lane_rx_mem.mk
 
 # ---------------------------------------------------------------- lint and pins
 lint:

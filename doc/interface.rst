@@ -132,17 +132,21 @@ A frame starts with one to seven preamble bytes of 8'h55 and the start
 byte 8'hD5, and its length counts from the destination address to the end
 of the FCS. Every frame is judged by the checks below, in this order, and
 counted once under the first check it fails. A frame that passes all of them
-is counted in RX_FRAMES and handed to the protocol engine without its FCS.
+is handed to the protocol engine without its FCS, and counted in RX_FRAMES
+when the engine takes its last byte. RX_ER while RX_DV is low (false
+carrier) is ignored and not counted.
 
 ==== ==================================================== ================
 Step Check                                                Counter if failed
 ==== ==================================================== ================
-1    no RX_ER while RX_DV is high, and a start byte after RX_PHY_ERRORS
-     the preamble
+1    RX_DV rises on one to seven bytes of 8'h55       RX_PHY_ERRORS
+     followed by 8'hD5, and RX_ER is clear while RX_DV
+     is high
 2    at least 64 bytes                                    RX_RUNTS
 3    at most 1518 bytes                                   RX_OVERSIZE
 4    FCS correct                                          RX_FCS_ERRORS
-5    room in the frame FIFO for the whole frame           RX_OVERFLOWS
+5    room in the frame FIFO for each byte as it arrives,  RX_OVERFLOWS
+     judged against what the protocol engine has read
 ==== ==================================================== ================
 
 The protocol engine then looks at the frame, as listed below. A frame that
@@ -152,7 +156,7 @@ is not answered is counted once under the first reason that applies.
 Frame                                                        Outcome
 ============================================================ ===================
 destination neither the board's MAC address nor broadcast    RX_ADDRESS_DROPS
-broadcast, and not an ARP request                            RX_ADDRESS_DROPS
+broadcast, and not an ARP request as defined two rows below RX_ADDRESS_DROPS
 EtherType other than 16'h0806 (ARP) and 16'h0800 (IPv4)      RX_PROTOCOL_DROPS
 ARP request (hardware type 1, protocol 16'h0800, lengths 6   ARP reply, counted
 and 4, operation 1) for the board's IP address               in ARP_REPLIES
@@ -165,7 +169,7 @@ IPv4 protocol other than 1 (ICMP) and 17 (UDP)               RX_PROTOCOL_DROPS
 ICMP echo request (type 8, code 0) with a correct ICMP       echo reply, counted
 checksum                                                     in ICMP_REPLIES
 ICMP echo request with a wrong ICMP checksum                 RX_IP_ERRORS
-any other ICMP message                                       RX_PROTOCOL_DROPS
+any other ICMP message, whatever its checksum                RX_PROTOCOL_DROPS
 UDP with a length field that disagrees with the IP length    RX_IP_ERRORS
 UDP to a port other than 50001                               RX_PORT_DROPS
 UDP to port 50001                                            register protocol,
@@ -196,7 +200,7 @@ all IPv4   version 4, header length 5, DSCP 0, identification 0, flag
 
 The MAC sends seven preamble bytes and the start byte, pads a frame shorter
 than 60 bytes with zeros, appends the FCS and leaves at least 12 byte times
-of idle before the next frame. RX_DV is never set during the gap. TX_FRAMES
+of idle before the next frame. TX_EN is never set during the gap. TX_FRAMES
 counts every frame sent.
 
 The protocol engine handles one frame at a time. Frames that arrive meanwhile
@@ -220,27 +224,31 @@ through the MDIO register (section 5.4). mdc runs at 2.5 MHz, the control
 clock divided by 50, and a transaction takes 64 mdc periods (25.6 µs)
 with a 32-bit preamble. mdio is driven on the falling edge of mdc and
 sampled on its rising edge. It is released during the turnaround and data of
-a read, and between transactions, where the pull-up holds it high.
+a read, and between transactions, where the pull-up holds it high. mdc is
+low between transactions.
 
 2.3.4 Ethernet Receive Reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The Ethernet receive domain has a reset of its own. It is asserted while the
 control domain is in reset, and for 256 control cycles starting 1024 control
-cycles after a write of 1 to CONTROL bit 6 (ETH_RX_RESET), so that the reply
-to that write leaves first. A receive reset also resets the control side of
+cycles after the bus acknowledge of a write of 1 to CONTROL bit 6
+(ETH_RX_RESET), so that the reply to that write leaves first. A receive reset also resets the control side of
 the frame FIFO, because it resets both ends of the crossing, as follows:
 
 - a frame being received and every frame waiting in the FIFO are dropped
   without being counted;
 - a frame that the engine is reading when the reset reaches the control side
-  is cut off and dropped without being counted;
+  is cut off and dropped without being counted, and the engine sees its end
+  as one beat with rx_last and rx_drop;
 - a frame that the protocol engine has already read whole is handled as
   usual, and a request being executed or replied to goes on;
 - ETH_RX_RESETS counts the receive resets, control resets excluded;
 - the receive domain leaves reset within 4 receive clock cycles after the
   reset ends in the control domain, and a frame whose first preamble byte
-  arrives after that is received as usual.
+  arrives after that is received as usual;
+- the rest of a frame that is still arriving when the reset ends is dropped,
+  and it is counted at most once, in RX_PHY_ERRORS.
 
 A control reset resets the receive domain, the frame FIFO, the transmit
 side, the protocol engine and the MDIO master. A frame being sent is cut
@@ -345,7 +353,8 @@ given below.
 Target                                           Cycles from cb_req to cb_ack
 ================================================ ============================
 control domain register                          3
-counter in the control domain                    4 to 13
+counter in the control bank                      4 to 13
+counter in the protocol bank                     4 to 21
 refused at once (RESET, ADDRESS, blocked bridge) 3 to 5
 register behind a 120 MHz bridge                 12 to 18
 lane memory word, with the lane answering        18 to 24
@@ -357,7 +366,9 @@ register behind the 40 MHz event bridge          24 to 31
 ------------
 
 Every counter is 32 bits wide and saturates at 32'hFFFF_FFFF. A unit gives a
-one-cycle pulse in its own clock for each increment. The counters of one
+one-cycle pulse in its own clock for each increment, except the regionizer,
+which gives the drops and invalidations of a region as counts, once per
+region and event. The counters of one
 domain are kept in one LUT RAM of N entries, and one entry is visited per
 cycle in turn. A pulse waits in a pending count of its source until the
 entry comes round. The banks and the pulse rates they accept are listed
@@ -368,9 +379,9 @@ Bank       N    Pulses accepted per source
 ========== ==== ====================================================
 control    8    one per 8 cycles (CLOCK_LOSSES and the MAC counters)
 protocol   16   one per 16 cycles (protocol engine counters)
-algorithm  38   one per cycle for DROPS and INVALIDATED, one per 38
-                cycles for the others
-word       27   three per 27 cycles for SCHEDULE_ERRORS, one per 27
+algorithm  38   a count of up to 63 per region and event for DROPS and
+                INVALIDATED, one per 38 cycles for the others
+word       33   three per 33 cycles for SCHEDULE_ERRORS, one per 33
                 cycles for the others
 ========== ==== ====================================================
 
@@ -426,7 +437,8 @@ Word Bits  Field      Value
 0    31:16 magic      16'h5046
      15:12 version    1
      11:8  type       8 reply, 9 status reply
-     7:0   result     0 executed, 1 out of sequence, 2 malformed
+     7:0   result     0 executed or a status reply, 1 out of sequence,
+                      2 malformed
 1    31:0  identifier identifier of the request answered
 2 on       results    executed: one result per operation run
                       out of sequence or status: the board's last
@@ -451,14 +463,21 @@ Word Bits  Field    Value
 
 Operations are executed in order, one bus access per word. Execution stops
 at the first word that fails. The result of that operation carries the code,
-and the operations after it are neither run nor listed. The operations field
-of the reply header holds the number of results.
+and the operations after it are neither run nor listed. The number of
+results follows from the length of the reply.
 
-A request is malformed when its magic, version or type is wrong, when an
-opcode is not 1 or 2, when a count is 0 or above 256, when the datagram
-length does not match its operations, or when its reply could exceed 368
-words. Nothing of a malformed request is
-executed, and it is not stored.
+A request is malformed when its magic, version or type is wrong, when the
+operations field is 0 in a request or not 0 in a status request, when a
+status request is not exactly two words long, when an opcode is not 1 or 2,
+when a count is 0 or above 256, when the datagram length is not a multiple
+of four bytes or does not match its operations, or when its reply could
+exceed 368 words with every read at its full count. The reserved bits of an
+operation are ignored. The form of a request is checked before its
+identifier, so a malformed request is answered malformed whatever its
+identifier. Its reply has type 8 whatever the type of the request, and
+carries the identifier of the request, or 0 when the datagram is too short
+to hold one. Nothing of a malformed request is executed, and it is not
+stored.
 
 4.2 Request Identifier
 ----------------------
@@ -477,8 +496,8 @@ any other value                    executes nothing, answers out of sequence
 ================================== ==============================================
 
 A status request is answered whatever its identifier, executes nothing and
-changes neither LAST nor the stored reply. Its reply carries LAST and the
-stored flag. A control reset clears LAST and the stored reply.
+changes neither LAST nor the stored reply. Its reply carries LAST, which
+reads 0 while no identifier is stored, and the stored flag. A control reset clears LAST and the stored reply.
 
 These rules make every request execute at most once over a network that
 loses, duplicates and reorders datagrams. A late copy of an older request
@@ -675,7 +694,8 @@ carries the old address.
 
 A write to MDIO starts a management transaction with the fields below, and
 is refused with BUSY while a transaction runs. A read returns [31] busy,
-[30] read data valid and [15:0] the data of the last completed read.
+[30] read data valid, set when a read completes and cleared when the next
+read starts, and [15:0] the data of the last completed read.
 
 ======= ============ ===================================================
 Bits    Field        Value
@@ -757,6 +777,10 @@ Offset      Name            Access Reset Content
                                          [24:16] LAST word of the loop
 12'h009     SPY             RW     0     write [0] = 1 arms a capture, read [0]
                                          busy, [13:8] frames captured
+12'h00A     MASKED_EVENTS   C      0     events with the lane's bit set in the
+                                         event's lane mask for any reason,
+                                         except events whose frame met a lane
+                                         reset
 12'h400–5FF PLAYBACK_MEMORY RW     none  playback words 0 to 511
 12'h800–9FF SPY_MEMORY      R      none  spy words 0 to 511
 =========== =============== ====== ===== ========================================
@@ -796,10 +820,14 @@ Replay stops at the frame start after enable is cleared, and PLAYBACK active
 is set while it runs. A playback stream passes through alignment and the CRC
 check like a stream from the pins. A loop of 27 words holds two frames.
 
-A capture is armed by writing 1 to SPY bit 0. From the next frame start the
-lane records 32 consecutive frames and then clears SPY busy. Frame f is held
-in words 16f to 16f + 15 of the spy memory, laid out as below. An input lane
-records the frame as assembled at its current bit offset, good or not.
+A capture is armed by writing 1 to SPY bit 0. From the next nominal frame
+start (word phase 0 for an input lane) the lane records 32 consecutive frames
+and then clears SPY busy. Frame f is held in words 16f to 16f + 15 of the spy
+memory, laid out as below. An input lane records the frame as assembled at
+its current bit offset, good or not, and word 14 holds the tag of the word
+domain at the lane's own frame start. A replay or a capture starts only at a
+word phase 0 that the phase counter reaches by counting, never at one that it
+is loaded with.
 
 ================= ===== =====================================
 Word of the frame Bits  Content
@@ -848,6 +876,8 @@ access to a lane with its LANE_RESET   RESET at once, except the lane counters,
 bit set                                which are served
 access while a lane release is         held up to 128 word cycles, then executed
 crossing
+lane reset during a lane memory access TIMEOUT after 64 word cycles, and a write
+                                       may or may not have been made
 request while the control domain is in RESET in the next cycle
 reset
 access to a domain after a control     held while the bridge halves leave reset,
@@ -876,6 +906,8 @@ MAC or IP address write                applied after the reply to its request
 MDIO write while a transaction runs    BUSY, the running transaction goes on
 ETH_RX_RESET write                     answered first, then the receive reset of
                                        section 2.3.4
+ETH_RX_RESET write while a receive     the other CONTROL bits are written, and no
+reset is pending or asserted           second receive reset follows
 control reset during a request         no reply, LAST and the stored reply cleared
 receive reset during a request         the request runs and is answered
 ====================================== ==============================================
@@ -944,7 +976,9 @@ PLL lock                           PLL              control          two-flop sy
 receive clock toggle, MAC counter  Ethernet receive control          two-flop synchronizer
 toggles
 frame FIFO write pointer           Ethernet receive control          Gray code, two-flop synchronizer,
-                                                                     advanced only at a frame end
+                                                                     a copy that follows the end of the
+                                                                     last good frame one step per
+                                                                     receive cycle
 frame FIFO read pointer            control          Ethernet receive Gray code, two-flop synchronizer
 receive reset                      control          Ethernet receive asserted at once, released through
                                                                      a two-flop synchronizer

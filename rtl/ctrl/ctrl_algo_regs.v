@@ -23,8 +23,10 @@ module ctrl_algo_regs #(
     // status and counter pulses
     input  wire        phase_valid,
     input  wire        phase_error,
-    input  wire [15:0] region_drop,
-    input  wire [15:0] region_invalid,
+    input  wire        region_count_strobe,
+    input  wire [1:0]  region_count_region,
+    input  wire [23:0] region_drop_count,
+    input  wire [23:0] region_invalid_count,
     input  wire        region_schedule_error,
     input  wire [3:0]  candidate_overflow,
 
@@ -46,23 +48,57 @@ module ctrl_algo_regs #(
     wire [31:0] count_value;
     reg         count_read;
     reg  [5:0]  count_index;
+    wire [5:0]  visit_index;
+    reg  [5:0]  visit_amount;
 
-    // drops and invalidations may come every cycle, the others once per event
+    // The drops and invalidations of a region come as counts once per event.
+    // Each is kept in its region's record with a flag per entry, and is added
+    // whole on the next visit of that entry.
+    reg  [23:0] drop_record    [0:3];
+    reg  [23:0] invalid_record [0:3];
+    reg  [31:0] record_waiting;
+    integer     entry;
+
+    always @(posedge clk) begin
+        if (region_count_strobe) begin
+            drop_record[region_count_region]    <= region_drop_count;
+            invalid_record[region_count_region] <= region_invalid_count;
+        end
+
+        for (entry = 0; entry < 32; entry = entry + 1) begin
+            if (rst)
+                record_waiting[entry] <= 1'b0;
+            else if (region_count_strobe && region_count_region == entry[3:2])
+                record_waiting[entry] <= 1'b1;
+            else if (visit_index == entry[5:0])
+                record_waiting[entry] <= 1'b0;
+        end
+    end
+
+    wire [23:0] visit_record = visit_index[4] ? invalid_record[visit_index[3:2]]
+                                              : drop_record[visit_index[3:2]];
+
+    always @(*) begin
+        visit_amount = 6'd0;
+        if (!visit_index[5] && record_waiting[visit_index[4:0]])
+            visit_amount = visit_record[6*visit_index[1:0] +: 6];
+    end
+
     ctrl_counters #(
         .COUNT   (COUNTERS),
         .INDEX   (6),
-        .PENDING (6),
-        .WIDE    (38'h00_FFFF_FFFF)
+        .PENDING (6)
     ) counters (
-        .clk        (clk),
-        .rst        (rst),
-        .clear      (counter_clear),
-        .increment  ({phase_error, region_schedule_error, candidate_overflow,
-                      region_invalid, region_drop}),
-        .read       (count_read),
-        .read_index (count_index),
-        .read_done  (count_done),
-        .read_value (count_value)
+        .clk          (clk),
+        .rst          (rst),
+        .clear        (counter_clear),
+        .increment    ({phase_error, region_schedule_error, candidate_overflow, 32'd0}),
+        .visit_index  (visit_index),
+        .visit_amount (visit_amount),
+        .read         (count_read),
+        .read_index   (count_index),
+        .read_done    (count_done),
+        .read_value   (count_value)
     );
 
     // ---------------------------------------------------------------- decode

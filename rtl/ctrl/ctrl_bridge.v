@@ -4,14 +4,13 @@
 
 `include "ctrl_codes.vh"
 
-module ctrl_bridge #(
-    parameter integer TIMEOUT = 8192
-) (
+module ctrl_bridge (
     // control side
     input  wire        clk_ctrl,
     input  wire        rst_ctrl,
     input  wire        bridge_reset,
     input  wire        start,
+    input  wire        expired,
     input  wire        start_we,
     input  wire [15:0] start_addr,
     input  wire [31:0] start_wdata,
@@ -43,10 +42,7 @@ module ctrl_bridge #(
                      HOLD = 2'd1,
                      BUSY = 2'd2;
 
-    localparam integer TIMER_LAST = TIMEOUT - 1;
-
     reg  [1:0]  state;
-    reg  [13:0] timer;
     reg         blocked;
     reg         req_ctrl;
     reg         we_ctrl;
@@ -71,15 +67,19 @@ module ctrl_bridge #(
 
     assign ready = ready_ctrl;
 
+    // The answer code and data read 0 outside the answer, and the data also
+    // with any code but OK, so the answers of all bridges can be ORed. The
+    // timeout count belongs to the bus sequencer, which runs one access at
+    // a time.
     always @(posedge clk_ctrl) begin
-        done <= 1'b0;
+        done       <= 1'b0;
+        done_code  <= `CODE_OK;
+        done_rdata <= 32'd0;
 
         if (rst_ctrl) begin
-            state     <= IDLE;
-            timer     <= 14'd0;
-            blocked   <= 1'b0;
-            req_ctrl  <= 1'b0;
-            done_code <= `CODE_OK;
+            state    <= IDLE;
+            blocked  <= 1'b0;
+            req_ctrl <= 1'b0;
         end else begin
             // a reset of the domain ends a blocked state
             if (blocked && !ready_ctrl)
@@ -91,7 +91,6 @@ module ctrl_bridge #(
                     we_ctrl    <= start_we;
                     addr_ctrl  <= start_addr;
                     wdata_ctrl <= start_wdata;
-                    timer      <= 14'd0;
                     if (known_reset) begin
                         done_code <= `CODE_RESET;
                         done      <= 1'b1;
@@ -106,7 +105,6 @@ module ctrl_bridge #(
             // A release still crossing, or the tail of the last handshake,
             // holds the access here instead of refusing it.
             HOLD: begin
-                timer <= timer + 14'd1;
                 if (known_reset) begin
                     done_code <= `CODE_RESET;
                     done      <= 1'b1;
@@ -114,7 +112,7 @@ module ctrl_bridge #(
                 end else if (!bridge_reset && ready_ctrl && !ack_ctrl) begin
                     req_ctrl <= 1'b1;
                     state    <= BUSY;
-                end else if (timer == TIMER_LAST[13:0]) begin
+                end else if (expired) begin
                     done_code <= `CODE_TIMEOUT;
                     done      <= 1'b1;
                     state     <= IDLE;
@@ -122,10 +120,9 @@ module ctrl_bridge #(
             end
 
             BUSY: begin
-                timer <= timer + 14'd1;
                 if (ack_ctrl) begin
                     done_code  <= code_dom;
-                    done_rdata <= rdata_dom;
+                    done_rdata <= (code_dom == `CODE_OK) ? rdata_dom : 32'd0;
                     done       <= 1'b1;
                     req_ctrl   <= 1'b0;
                     state      <= IDLE;
@@ -134,7 +131,7 @@ module ctrl_bridge #(
                     done      <= 1'b1;
                     req_ctrl  <= 1'b0;
                     state     <= IDLE;
-                end else if (timer == TIMER_LAST[13:0]) begin
+                end else if (expired) begin
                     // A domain that never answers keeps this bridge blocked
                     // until it goes through a reset, because its half of the
                     // handshake may still be holding the request.

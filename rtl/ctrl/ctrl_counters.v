@@ -8,30 +8,36 @@ module ctrl_counters #(
     parameter integer     PENDING = 2,
     parameter [COUNT-1:0] WIDE    = {COUNT{1'b0}}
 ) (
-    input  wire             clk,
-    input  wire             rst,
-    input  wire             clear,
-    input  wire [COUNT-1:0] increment,
-    input  wire             read,
-    input  wire [INDEX-1:0] read_index,
-    output reg              read_done,
-    output reg  [31:0]      read_value
+    input  wire               clk,
+    input  wire               rst,
+    input  wire               clear,
+    input  wire [COUNT-1:0]   increment,
+    output wire [INDEX-1:0]   visit_index,
+    input  wire [PENDING-1:0] visit_amount,
+    input  wire               read,
+    input  wire [INDEX-1:0]   read_index,
+    output reg                read_done,
+    output reg  [31:0]        read_value
 );
 
-    localparam integer LAST = COUNT - 1;
+    localparam integer LAST  = COUNT - 1;
+    localparam         FULL  = (COUNT == (1 << INDEX));
+    localparam         SPARE = (COUNT == (1 << (INDEX - 1)) + 1);
 
-    (* ram_style = "distributed" *)
-    reg  [31:0]              memory [0:COUNT-1];
     wire [COUNT*PENDING-1:0] pending;
     reg  [INDEX-1:0]         pointer;
-    reg  [INDEX:0]           sweep_left;
-    wire                     sweeping = (sweep_left != 0);
+    reg                      sweeping;
+
+    wire wrap = !FULL && (pointer == LAST[INDEX-1:0]);
 
     // ---------------------------------------------------------------- pending
 
     // One entry is visited per cycle in turn, and increments wait here until
-    // theirs comes round. A source marked in WIDE may therefore pulse
-    // 2**PENDING - 1 times in COUNT cycles, any other source once.
+    // theirs comes round. A source marked in WIDE may pulse 2**PENDING - 1
+    // times in COUNT cycles, any other source once. An amount kept outside
+    // is given for the entry at visit_index, and its source has no pulses.
+    assign visit_index = pointer;
+
     genvar s;
     generate
         for (s = 0; s < COUNT; s = s + 1) begin : sources
@@ -56,61 +62,105 @@ module ctrl_counters #(
                     else
                         waiting_flag <= increment[s] || (waiting_flag && !visit);
                 end
-                assign pending[s*PENDING +: PENDING] = {{(PENDING-1){1'b0}}, waiting_flag};
+                assign pending[s*PENDING] = waiting_flag;
+                if (PENDING > 1) begin : pad
+                    assign pending[s*PENDING+1 +: PENDING-1] = {(PENDING-1){1'b0}};
+                end
             end
         end
     endgenerate
 
     // ---------------------------------------------------------------- visit
 
+    // The stage registers are zeroed while a clear sweeps, so the sweep
+    // writes 0 through the adder. The amount is clamped to the room left
+    // below 32'hFFFF_FFFF before the add, which keeps the carry out unused.
     reg  [INDEX-1:0]   stage_index;
     reg  [31:0]        stage_value;
     reg  [PENDING-1:0] stage_taken;
+    reg                stage_high;
     reg                stage_valid;
     reg                stage_zero;
 
-    wire [32:0] sum  = {1'b0, stage_value} + {{(33-PENDING){1'b0}}, stage_taken};
-    wire [31:0] next = stage_zero ? 32'd0 : (sum[32] ? 32'hFFFF_FFFF : sum[31:0]);
+    wire [31:0]        entry;
+    wire [PENDING-1:0] room  = ~stage_value[PENDING-1:0];
+    wire [PENDING-1:0] added = (stage_high && stage_taken > room) ? room : stage_taken;
+    wire [31:0]        next  = stage_value + {{(32-PENDING){1'b0}}, added};
 
     always @(posedge clk) begin
         if (rst || clear) begin
             pointer     <= {INDEX{1'b0}};
-            sweep_left  <= COUNT[INDEX:0];
+            sweeping    <= 1'b1;
             stage_valid <= 1'b0;
         end else begin
-            pointer     <= (pointer == LAST[INDEX-1:0]) ? {INDEX{1'b0}} : pointer + 1'b1;
+            pointer     <= wrap ? {INDEX{1'b0}} : pointer + 1'b1;
             stage_valid <= 1'b1;
-            stage_index <= pointer;
-            stage_value <= memory[pointer];
-            stage_taken <= pending[pointer*PENDING +: PENDING];
-            stage_zero  <= sweeping;
-            if (sweeping)
-                sweep_left <= sweep_left - 1'b1;
+            if (pointer == LAST[INDEX-1:0])
+                sweeping <= 1'b0;
         end
 
-        if (stage_valid)
-            memory[stage_index] <= next;
+        stage_index <= pointer;
+        stage_zero  <= rst || clear || sweeping;
+        if (rst || clear || sweeping) begin
+            stage_value <= 32'd0;
+            stage_taken <= {PENDING{1'b0}};
+            stage_high  <= 1'b0;
+        end else begin
+            stage_value <= entry;
+            stage_taken <= pending[pointer*PENDING +: PENDING] | visit_amount;
+            stage_high  <= &entry[31:PENDING];
+        end
+
     end
+
+    // A bank of 2**k + 1 entries keeps its last entry in flip-flops, since a
+    // third RAM block would cost more than the register.
+    generate
+        if (SPARE) begin : spare
+            (* ram_style = "distributed" *)
+            reg [31:0] memory [0:LAST-1];
+            reg [31:0] memory_last;
+
+            assign entry = (pointer == LAST[INDEX-1:0]) ? memory_last : memory[pointer[INDEX-2:0]];
+
+            always @(posedge clk)
+                if (stage_valid && stage_index == LAST[INDEX-1:0])
+                    memory_last <= next;
+                else if (stage_valid)
+                    memory[stage_index[INDEX-2:0]] <= next;
+        end else begin : whole
+            (* ram_style = "distributed" *)
+            reg [31:0] memory [0:LAST];
+
+            assign entry = memory[pointer];
+
+            always @(posedge clk)
+                if (stage_valid)
+                    memory[stage_index] <= next;
+        end
+    endgenerate
 
     // ---------------------------------------------------------------- read
 
     // A read is answered with the value written back on the next visit of
-    // its entry, and never while a clear is still sweeping the memory.
+    // its entry, and never while a clear is still sweeping the memory. The
+    // value reads 0 outside its answer, so answers can be ORed together.
     reg             read_waiting;
     reg [INDEX-1:0] read_entry;
 
+    wire read_hit = read_waiting && stage_valid && !stage_zero && !sweeping &&
+                    stage_index == read_entry;
+
     always @(posedge clk) begin
-        read_done <= 1'b0;
+        read_done  <= read_hit && !rst;
+        read_value <= (read_hit && !rst) ? next : 32'd0;
         if (rst) begin
             read_waiting <= 1'b0;
         end else if (read && !read_waiting) begin
             read_waiting <= 1'b1;
             read_entry   <= read_index;
-        end else if (read_waiting && stage_valid && !stage_zero && !sweeping &&
-                     stage_index == read_entry) begin
+        end else if (read_hit) begin
             read_waiting <= 1'b0;
-            read_done    <= 1'b1;
-            read_value   <= next;
         end
     end
 

@@ -37,7 +37,7 @@ module ctrl_event_regs (
             MARKER_DELAY:
                 if (!lb_we)
                     lb_rdata <= {26'd0, marker_delay};
-                else if (lb_wdata > 32'd35)
+                else if (lb_wdata[31:6] != 26'd0 || lb_wdata[5:0] > 6'd35)
                     lb_code <= `CODE_ACCESS;
                 else
                     marker_delay <= lb_wdata[5:0];

@@ -33,10 +33,21 @@ module ctrl_regs #(
     input  wire          machine_hold,
     input  wire          clock_loss,
 
+    // Ethernet, counters in address order
     output wire [47:0]   mac_address,
     output wire [31:0]   ip_address,
+    output reg           eth_rx_reset,
+    output wire          phy_reset_hold,
     input  wire          eth_rx_clock_ok,
-    input  wire [6:0]    eth_count,
+    input  wire          eth_rx_in_reset,
+    input  wire          phy_reset_n,
+    output reg           mdio_start,
+    output wire [31:0]   mdio_command,
+    input  wire          mdio_busy,
+    input  wire [15:0]   mdio_rdata,
+    input  wire          mdio_rdata_valid,
+    input  wire [6:0]    mac_count,
+    input  wire [11:0]   engine_count,
 
     // ---------------------------------------------------------------- event
     input  wire          clk_event,
@@ -49,8 +60,10 @@ module ctrl_regs #(
     input  wire          rst_algo,
     input  wire          algo_phase_valid,
     input  wire          algo_phase_error,
-    input  wire [15:0]   region_drop,
-    input  wire [15:0]   region_invalid,
+    input  wire          region_count_strobe,
+    input  wire [1:0]    region_count_region,
+    input  wire [23:0]   region_drop_count,
+    input  wire [23:0]   region_invalid_count,
     input  wire          region_schedule_error,
     input  wire [3:0]    candidate_overflow,
     output wire          wt_wr,
@@ -79,6 +92,7 @@ module ctrl_regs #(
     input  wire [23:0]   rx_bad_frame,
     input  wire [23:0]   rx_unlock,
     input  wire [23:0]   rx_lock,
+    input  wire [23:0]   rx_masked,
     output wire [23:0]   rx_play_enable,
     output wire [215:0]  rx_play_last,
     input  wire [23:0]   rx_play_active,
@@ -142,15 +156,15 @@ module ctrl_regs #(
     endfunction
 
     // input lane at position p of word domain w
-    function integer rx_lane;
+    function integer input_lane;
         input integer domain;
         input integer position;
         begin
             case (domain)
-            0:       rx_lane = position;
-            2:       rx_lane = 6 + position;
-            1:       rx_lane = 12 + 4 * (position / 2) + position % 2;
-            default: rx_lane = 14 + 4 * (position / 2) + position % 2;
+            0:       input_lane = position;
+            2:       input_lane = 6 + position;
+            1:       input_lane = 12 + 4 * (position / 2) + position % 2;
+            default: input_lane = 14 + 4 * (position / 2) + position % 2;
             endcase
         end
     endfunction
@@ -189,17 +203,22 @@ module ctrl_regs #(
     reg  [31:0] scratch;
     reg  [47:0] mac;
     reg  [31:0] ip;
+    reg         phy_hold;
     reg         clear_toggle;
     reg         clear_ctrl;
     reg         reset_armed;
     reg  [12:0] reset_timer;
+    reg         rx_reset_running;
+    reg  [10:0] rx_reset_timer;
+    reg         rx_reset_count;
 
     localparam integer RESET_LAST = RESET_WAIT - 1;
 
-    assign sw_reset      = domain_reset;
-    assign sw_lane_reset = lane_reset;
-    assign mac_address   = mac;
-    assign ip_address    = ip;
+    assign sw_reset       = domain_reset;
+    assign sw_lane_reset  = lane_reset;
+    assign mac_address    = mac;
+    assign ip_address     = ip;
+    assign phy_reset_hold = phy_hold;
 
     wire [2:0] pll_lock_sync;
 
@@ -216,25 +235,57 @@ module ctrl_regs #(
     wire [31:0] status_value = {14'd0, eth_rx_clock_ok, known_reset, ready,
                                 machine_hold, machine_clock_ok, pll_lock_sync};
 
-    // clock losses, then the Ethernet counters
-    wire        count_done;
-    wire [31:0] count_value;
+    wire [31:0] eth_status_value = {28'd0, eth_rx_in_reset, phy_reset_n, 1'b1, eth_rx_clock_ok};
+
+    wire [31:0] mdio_value = {mdio_busy, mdio_rdata_valid, 14'd0, mdio_rdata};
+
+    // ------------------------------------------------------------------------
+    // control and protocol counter banks
+    // ------------------------------------------------------------------------
+
     reg         count_read;
-    reg  [2:0]  count_index;
+    reg         count_protocol;
+    reg  [3:0]  count_index;
+    wire        control_done;
+    wire        protocol_done;
+    wire [31:0] control_value;
+    wire [31:0] protocol_value;
+    wire        count_done  = control_done || protocol_done;
+    wire [2:0]  unused_control_visit;
+    wire [3:0]  unused_protocol_visit;
 
     ctrl_counters #(
         .COUNT   (8),
         .INDEX   (3),
-        .PENDING (2)
-    ) counters (
-        .clk        (clk_ctrl),
-        .rst        (rst_ctrl),
-        .clear      (rst_ctrl || clear_ctrl),
-        .increment  ({eth_count, clock_loss}),
-        .read       (count_read),
-        .read_index (count_index),
-        .read_done  (count_done),
-        .read_value (count_value)
+        .PENDING (1)
+    ) control_counters (
+        .clk          (clk_ctrl),
+        .rst          (rst_ctrl),
+        .clear        (rst_ctrl || clear_ctrl),
+        .increment    ({mac_count, clock_loss}),
+        .visit_index  (unused_control_visit),
+        .visit_amount (1'b0),
+        .read         (count_read && !count_protocol),
+        .read_index   (count_index[2:0]),
+        .read_done    (control_done),
+        .read_value   (control_value)
+    );
+
+    ctrl_counters #(
+        .COUNT   (16),
+        .INDEX   (4),
+        .PENDING (1)
+    ) protocol_counters (
+        .clk          (clk_ctrl),
+        .rst          (rst_ctrl),
+        .clear        (rst_ctrl || clear_ctrl),
+        .increment    ({3'd0, rx_reset_count, engine_count}),
+        .visit_index  (unused_protocol_visit),
+        .visit_amount (1'b0),
+        .read         (count_read && count_protocol),
+        .read_index   (count_index),
+        .read_done    (protocol_done),
+        .read_value   (protocol_value)
     );
 
     // ------------------------------------------------------------------------
@@ -263,6 +314,11 @@ module ctrl_regs #(
     wire [4:0]  rx_number = access_addr[16:12];
     wire [2:0]  tx_number = access_addr[14:12];
 
+    // lane counters stay readable in a lane reset
+    wire        rx_counter = access_addr[11:2] == 10'h001 || access_addr[11:0] == 12'h00A;
+
+    assign mdio_command = access_wdata;
+
     always @(*) begin
         decode_target     = TARGET_NONE;
         decode_bridge     = 3'd0;
@@ -288,7 +344,7 @@ module ctrl_regs #(
             decode_target     = TARGET_BRIDGE;
             decode_bridge     = 3'd2 + rx_domain(rx_number);
             decode_local      = {1'b0, rx_position(rx_number), access_addr[11:0]};
-            decode_lane_reset = lane_reset[rx_number] && access_addr[11:2] != 10'h001;
+            decode_lane_reset = lane_reset[rx_number] && !rx_counter;
         end else if (access_addr[31:15] == 17'h00040) begin
             decode_target = TARGET_BRIDGE;
             decode_bridge = 3'd2 + tx_number[2:1];
@@ -300,79 +356,116 @@ module ctrl_regs #(
     // control domain registers
     // ------------------------------------------------------------------------
 
-    localparam [3:0] REGISTER_ID         = 4'd0,
-                     REGISTER_VERSION    = 4'd1,
-                     REGISTER_GRADE      = 4'd2,
-                     REGISTER_BUILD      = 4'd3,
-                     REGISTER_CONTROL    = 4'd4,
-                     REGISTER_LANE_RESET = 4'd5,
-                     REGISTER_STATUS     = 4'd6,
-                     REGISTER_SCRATCH    = 4'd7,
-                     REGISTER_MAC_HIGH   = 4'd8,
-                     REGISTER_MAC_LOW    = 4'd9,
-                     REGISTER_IP         = 4'd10,
-                     REGISTER_UDP_PORT   = 4'd11,
-                     REGISTER_ETH_STATUS = 4'd12,
-                     REGISTER_COUNTER    = 4'd13,
-                     REGISTER_NONE       = 4'd15;
+    // one-hot register select, decoded with the target
+    localparam integer SELECT_ID         = 0,
+                       SELECT_VERSION    = 1,
+                       SELECT_GRADE      = 2,
+                       SELECT_BUILD      = 3,
+                       SELECT_CONTROL    = 4,
+                       SELECT_LANE_RESET = 5,
+                       SELECT_STATUS     = 6,
+                       SELECT_SCRATCH    = 7,
+                       SELECT_MAC_HIGH   = 8,
+                       SELECT_MAC_LOW    = 9,
+                       SELECT_IP         = 10,
+                       SELECT_UDP_PORT   = 11,
+                       SELECT_ETH_STATUS = 12,
+                       SELECT_MDIO       = 13,
+                       SELECT_COUNTER    = 14,
+                       SELECTS           = 15;
 
-    reg [3:0]  local_register;
-    reg [2:0]  local_counter;
-    reg        local_writable;
-    reg        local_count;
-    reg [2:0]  local_code;
-    reg [31:0] local_value;
+    localparam [SELECTS-1:0] WRITABLE = (1 << SELECT_CONTROL) | (1 << SELECT_LANE_RESET) |
+                                        (1 << SELECT_SCRATCH) | (1 << SELECT_MAC_HIGH) |
+                                        (1 << SELECT_MAC_LOW) | (1 << SELECT_IP) |
+                                        (1 << SELECT_MDIO);
+
+    reg  [SELECTS-1:0] decode_select;
+    reg                decode_protocol;
+    reg  [3:0]         decode_counter;
 
     always @(*) begin
-        local_register = REGISTER_NONE;
-        local_counter  = 3'd0;
-        if (target == TARGET_GLOBAL) begin
-            if (access_addr[5:4] == 2'b00 && access_addr[3:0] <= 4'd7)
-                local_register = access_addr[3:0];
+        decode_select   = {SELECTS{1'b0}};
+        decode_protocol = 1'b0;
+        decode_counter  = 4'd0;
+        if (decode_target == TARGET_GLOBAL) begin
+            if (access_addr[5:3] == 3'd0)
+                decode_select[{1'b0, access_addr[2:0]}] = 1'b1;
             else if (access_addr[5:0] == 6'h08)
-                local_register = REGISTER_COUNTER;
-        end else begin
-            if (access_addr[6:3] == 4'd0 && access_addr[2:0] <= 3'd4)
-                local_register = 4'd8 + {1'b0, access_addr[2:0]};
-            else if (access_addr[6:3] == 4'd1 && access_addr[2:0] != 3'd7) begin
-                local_register = REGISTER_COUNTER;
-                local_counter  = access_addr[2:0] + 3'd1;
-            end
+                decode_select[SELECT_COUNTER] = 1'b1;
+        end else if (decode_target == TARGET_ETH) begin
+            if (access_addr[6:3] == 4'd0 && access_addr[2:0] <= 3'd5)
+                decode_select[SELECT_MAC_HIGH[3:0] + {1'b0, access_addr[2:0]}] = 1'b1;
+
+            // control bank 1 to 7, protocol bank 0 to 12
+            case (access_addr[6:0])
+            7'h08: {decode_protocol, decode_counter} = {1'b0, 4'd1};
+            7'h09: {decode_protocol, decode_counter} = {1'b0, 4'd2};
+            7'h0A: {decode_protocol, decode_counter} = {1'b0, 4'd3};
+            7'h0B: {decode_protocol, decode_counter} = {1'b1, 4'd0};
+            7'h0C: {decode_protocol, decode_counter} = {1'b1, 4'd1};
+            7'h0D: {decode_protocol, decode_counter} = {1'b1, 4'd2};
+            7'h0E: {decode_protocol, decode_counter} = {1'b1, 4'd3};
+            7'h0F: {decode_protocol, decode_counter} = {1'b1, 4'd4};
+            7'h10: {decode_protocol, decode_counter} = {1'b0, 4'd4};
+            7'h11: {decode_protocol, decode_counter} = {1'b0, 4'd5};
+            7'h12: {decode_protocol, decode_counter} = {1'b0, 4'd6};
+            7'h13: {decode_protocol, decode_counter} = {1'b0, 4'd7};
+            7'h14: {decode_protocol, decode_counter} = {1'b1, 4'd5};
+            7'h15: {decode_protocol, decode_counter} = {1'b1, 4'd6};
+            7'h16: {decode_protocol, decode_counter} = {1'b1, 4'd7};
+            7'h17: {decode_protocol, decode_counter} = {1'b1, 4'd8};
+            7'h18: {decode_protocol, decode_counter} = {1'b1, 4'd9};
+            7'h19: {decode_protocol, decode_counter} = {1'b1, 4'd10};
+            7'h1A: {decode_protocol, decode_counter} = {1'b1, 4'd11};
+            7'h1B: {decode_protocol, decode_counter} = {1'b1, 4'd12};
+            default: ;
+            endcase
+            if (access_addr[6:0] >= 7'h08 && access_addr[6:0] <= 7'h1B)
+                decode_select[SELECT_COUNTER] = 1'b1;
         end
+    end
 
-        case (local_register)
-        REGISTER_CONTROL, REGISTER_LANE_RESET, REGISTER_SCRATCH,
-        REGISTER_MAC_HIGH, REGISTER_MAC_LOW, REGISTER_IP:
-            local_writable = 1'b1;
-        default:
-            local_writable = 1'b0;
-        endcase
+    reg  [SELECTS-1:0] select;
+    reg                select_protocol;
+    reg  [3:0]         select_counter;
 
-        case (local_register)
-        REGISTER_ID:         local_value = ID_VALUE;
-        REGISTER_VERSION:    local_value = VERSION_VALUE;
-        REGISTER_GRADE:      local_value = GRADE_VALUE;
-        REGISTER_BUILD:      local_value = BUILD_ID;
-        REGISTER_CONTROL:    local_value = {26'd0, domain_reset};
-        REGISTER_LANE_RESET: local_value = {8'd0, lane_reset};
-        REGISTER_STATUS:     local_value = status_value;
-        REGISTER_SCRATCH:    local_value = scratch;
-        REGISTER_MAC_HIGH:   local_value = {16'd0, mac[47:32]};
-        REGISTER_MAC_LOW:    local_value = mac[31:0];
-        REGISTER_IP:         local_value = ip;
-        REGISTER_UDP_PORT:   local_value = {16'd0, UDP_PORT};
-        REGISTER_ETH_STATUS: local_value = {31'd0, eth_rx_clock_ok};
-        default:             local_value = 32'd0;
-        endcase
+    wire mdio_operation_valid = access_wdata[31:30] == 2'b01 || access_wdata[31:30] == 2'b10;
+    wire local_count          = select[SELECT_COUNTER] && !access_we;
 
-        local_count = (local_register == REGISTER_COUNTER) && !access_we;
-        if (local_register == REGISTER_NONE)
+    reg [2:0] local_code;
+
+    always @(*) begin
+        if (select == {SELECTS{1'b0}})
             local_code = `CODE_ADDRESS;
-        else if (access_we && !local_writable)
+        else if (access_we && !(|(select & WRITABLE)))
             local_code = `CODE_ACCESS;
+        else if (access_we && select[SELECT_MDIO] && !mdio_operation_valid)
+            local_code = `CODE_ACCESS;
+        else if (access_we && select[SELECT_MDIO] && mdio_busy)
+            local_code = `CODE_BUSY;
         else
             local_code = `CODE_OK;
     end
+
+    // The select is clear unless the access is a local read, since writes
+    // answer 0, and a read of a local register cannot fail.
+    wire [SELECTS-1:0] read_select = select & {SELECTS{!access_we}};
+
+    wire [31:0] local_value =
+        ({32{read_select[SELECT_ID]}}         & ID_VALUE) |
+        ({32{read_select[SELECT_VERSION]}}    & VERSION_VALUE) |
+        ({32{read_select[SELECT_GRADE]}}      & GRADE_VALUE) |
+        ({32{read_select[SELECT_BUILD]}}      & BUILD_ID) |
+        ({32{read_select[SELECT_CONTROL]}}    & {24'd0, phy_hold, 1'b0, domain_reset}) |
+        ({32{read_select[SELECT_LANE_RESET]}} & {8'd0, lane_reset}) |
+        ({32{read_select[SELECT_STATUS]}}     & status_value) |
+        ({32{read_select[SELECT_SCRATCH]}}    & scratch) |
+        ({32{read_select[SELECT_MAC_HIGH]}}   & {16'd0, mac[47:32]}) |
+        ({32{read_select[SELECT_MAC_LOW]}}    & mac[31:0]) |
+        ({32{read_select[SELECT_IP]}}         & ip) |
+        ({32{read_select[SELECT_UDP_PORT]}}   & {16'd0, UDP_PORT}) |
+        ({32{read_select[SELECT_ETH_STATUS]}} & eth_status_value) |
+        ({32{read_select[SELECT_MDIO]}}       & mdio_value);
 
     // ------------------------------------------------------------------------
     // bus sequencer
@@ -384,8 +477,12 @@ module ctrl_regs #(
                      COUNT    = 3'd3,
                      BRIDGE   = 3'd4;
 
-    reg  [2:0]  state;
-    reg  [5:0]  start;
+    localparam integer TIMER_LAST = TIMEOUT - 1;
+
+    reg  [2:0]   state;
+    reg  [5:0]   start;
+    reg  [13:0]  bridge_timer;
+    wire         bridge_expired = (bridge_timer == TIMER_LAST[13:0]);
 
     wire [5:0]   done;
     wire [17:0]  done_code;
@@ -394,55 +491,87 @@ module ctrl_regs #(
     reg  [31:0]  bridge_rdata;
     integer      b;
 
-    // only the bridge that was started can answer
+    // A bridge answers with zeros outside its own answer, so the answer of
+    // the bridge that was started is the OR of all of them.
     always @(*) begin
         bridge_code  = 3'd0;
         bridge_rdata = 32'd0;
         for (b = 0; b < 6; b = b + 1) begin
-            bridge_code  = bridge_code  | ({3{done[b]}}  & done_code[3*b +: 3]);
-            bridge_rdata = bridge_rdata | ({32{done[b]}} & done_rdata[32*b +: 32]);
+            bridge_code  = bridge_code  | done_code[3*b +: 3];
+            bridge_rdata = bridge_rdata | done_rdata[32*b +: 32];
         end
     end
 
-    task answer;
-        input [2:0]  code;
-        input [31:0] value;
-        begin
-            cb_ack   <= 1'b1;
-            cb_err   <= (code != `CODE_OK);
-            cb_rdata <= (code != `CODE_OK) ? {29'd0, code} : value;
-            state    <= IDLE;
-        end
-    endtask
+    // The timeout of the one bridge in use counts from its start.
+    always @(posedge clk_ctrl) begin
+        if (start != 6'd0)
+            bridge_timer <= 14'd0;
+        else if (state == BRIDGE)
+            bridge_timer <= bridge_timer + 14'd1;
+    end
+
+    // Every answer value reads 0 outside its own answer, and also with an
+    // error, which leaves room for the code in the low bits.
+    wire       local_answer = state == DISPATCH && (target == TARGET_GLOBAL || target == TARGET_ETH) &&
+                              !local_count;
+    wire       none_answer  = state == DISPATCH && target == TARGET_NONE;
+    wire [2:0] answer_code  = ({3{local_answer}} & local_code) |
+                              ({3{none_answer}} & `CODE_ADDRESS) |
+                              bridge_code;
+
+    localparam [10:0] RX_RESET_START = 11'd1023,
+                      RX_RESET_END   = 11'd1279;
 
     always @(posedge clk_ctrl) begin
-        cb_ack     <= 1'b0;
-        start      <= 6'd0;
-        count_read <= 1'b0;
-        clear_ctrl <= 1'b0;
+        cb_ack         <= 1'b0;
+        start          <= 6'd0;
+        count_read     <= 1'b0;
+        clear_ctrl     <= 1'b0;
+        mdio_start     <= 1'b0;
+        rx_reset_count <= 1'b0;
+        cb_err         <= answer_code != `CODE_OK;
+        cb_rdata       <= local_value | control_value | protocol_value | bridge_rdata |
+                          {29'd0, answer_code};
 
         // The bus answers every request with a RESET error while the control
         // domain itself is in reset.
         if (rst_ctrl) begin
-            cb_ack        <= cb_req;
-            cb_err        <= 1'b1;
-            cb_rdata      <= {29'd0, `CODE_RESET};
-            state         <= IDLE;
-            domain_reset  <= 6'd0;
-            lane_reset    <= 24'd0;
-            scratch       <= 32'd0;
-            mac           <= MAC_DEFAULT;
-            ip            <= IP_DEFAULT;
-            clear_toggle  <= 1'b0;
-            reset_armed   <= 1'b0;
-            reset_timer   <= 13'd0;
-            sw_ctrl_reset <= 1'b0;
+            cb_ack           <= cb_req;
+            cb_err           <= 1'b1;
+            cb_rdata         <= {29'd0, `CODE_RESET};
+            state            <= IDLE;
+            domain_reset     <= 6'd0;
+            lane_reset       <= 24'd0;
+            scratch          <= 32'd0;
+            mac              <= MAC_DEFAULT;
+            ip               <= IP_DEFAULT;
+            phy_hold         <= 1'b0;
+            clear_toggle     <= 1'b0;
+            reset_armed      <= 1'b0;
+            reset_timer      <= 13'd0;
+            sw_ctrl_reset    <= 1'b0;
+            rx_reset_running <= 1'b0;
+            rx_reset_timer   <= 11'd0;
+            eth_rx_reset     <= 1'b0;
         end else begin
             // software control reset, after the answer has left
             if (reset_armed) begin
                 reset_timer <= reset_timer + 13'd1;
                 if (reset_timer == RESET_LAST[12:0])
                     sw_ctrl_reset <= 1'b1;
+            end
+
+            // Ethernet receive reset, 1024 cycles after its write for 256
+            if (rx_reset_running) begin
+                rx_reset_timer <= rx_reset_timer + 11'd1;
+                if (rx_reset_timer == RX_RESET_START) begin
+                    eth_rx_reset   <= 1'b1;
+                    rx_reset_count <= 1'b1;
+                end
+                if (rx_reset_timer == RX_RESET_END) begin
+                    eth_rx_reset     <= 1'b0;
+                    rx_reset_running <= 1'b0;
+                end
             end
 
             case (state)
@@ -455,25 +584,34 @@ module ctrl_regs #(
                 end
 
             DECODE: begin
-                target     <= decode_target;
-                bridge     <= decode_bridge;
-                local_addr <= decode_local;
-                lane_known <= decode_lane_reset;
-                state      <= DISPATCH;
+                target          <= decode_target;
+                bridge          <= decode_bridge;
+                local_addr      <= decode_local;
+                lane_known      <= decode_lane_reset;
+                select          <= decode_select;
+                select_protocol <= decode_protocol;
+                select_counter  <= decode_counter;
+                state           <= DISPATCH;
             end
 
             DISPATCH:
                 case (target)
                 TARGET_GLOBAL, TARGET_ETH:
                     if (local_count) begin
-                        count_read  <= 1'b1;
-                        count_index <= local_counter;
-                        state       <= COUNT;
+                        count_read     <= 1'b1;
+                        count_protocol <= select_protocol;
+                        count_index    <= select_counter;
+                        state          <= COUNT;
                     end else begin
-                        if (access_we && local_code == `CODE_OK)
-                            case (local_register)
-                            REGISTER_CONTROL: begin
+                        if (access_we && local_code == `CODE_OK) begin
+                            if (select[SELECT_CONTROL]) begin
                                 domain_reset <= access_wdata[5:0];
+                                phy_hold     <= access_wdata[7];
+                                // a receive reset already under way takes no second write
+                                if (access_wdata[6] && !rx_reset_running) begin
+                                    rx_reset_running <= 1'b1;
+                                    rx_reset_timer   <= 11'd0;
+                                end
                                 if (access_wdata[8]) begin
                                     clear_toggle <= !clear_toggle;
                                     clear_ctrl   <= 1'b1;
@@ -481,14 +619,21 @@ module ctrl_regs #(
                                 if (access_wdata[31])
                                     reset_armed <= 1'b1;
                             end
-                            REGISTER_LANE_RESET: lane_reset <= access_wdata[23:0];
-                            REGISTER_SCRATCH:    scratch    <= access_wdata;
-                            REGISTER_MAC_HIGH:   mac[47:32] <= access_wdata[15:0];
-                            REGISTER_MAC_LOW:    mac[31:0]  <= access_wdata;
-                            REGISTER_IP:         ip         <= access_wdata;
-                            default: ;
-                            endcase
-                        answer(local_code, local_value);
+                            if (select[SELECT_LANE_RESET])
+                                lane_reset <= access_wdata[23:0];
+                            if (select[SELECT_SCRATCH])
+                                scratch <= access_wdata;
+                            if (select[SELECT_MAC_HIGH])
+                                mac[47:32] <= access_wdata[15:0];
+                            if (select[SELECT_MAC_LOW])
+                                mac[31:0] <= access_wdata;
+                            if (select[SELECT_IP])
+                                ip <= access_wdata;
+                            if (select[SELECT_MDIO])
+                                mdio_start <= 1'b1;
+                        end
+                        cb_ack <= 1'b1;
+                        state  <= IDLE;
                     end
 
                 TARGET_BRIDGE: begin
@@ -496,17 +641,23 @@ module ctrl_regs #(
                     state <= BRIDGE;
                 end
 
-                default:
-                    answer(`CODE_ADDRESS, 32'd0);
+                default: begin
+                    cb_ack <= 1'b1;
+                    state  <= IDLE;
+                end
                 endcase
 
             COUNT:
-                if (count_done)
-                    answer(`CODE_OK, count_value);
+                if (count_done) begin
+                    cb_ack <= 1'b1;
+                    state  <= IDLE;
+                end
 
             BRIDGE:
-                if (|done)
-                    answer(bridge_code, bridge_rdata);
+                if (|done) begin
+                    cb_ack <= 1'b1;
+                    state  <= IDLE;
+                end
 
             default:
                 state <= IDLE;
@@ -533,13 +684,12 @@ module ctrl_regs #(
     genvar d;
     generate
         for (d = 0; d < 6; d = d + 1) begin : bridges
-            ctrl_bridge #(
-                .TIMEOUT (TIMEOUT)
-            ) bridge_d (
+            ctrl_bridge bridge_d (
                 .clk_ctrl      (clk_ctrl),
                 .rst_ctrl      (rst_ctrl),
                 .bridge_reset  (bridge_reset),
                 .start         (start[d]),
+                .expired       (bridge_expired),
                 .start_we      (access_we),
                 .start_addr    (local_addr),
                 .start_wdata   (access_wdata),
@@ -594,8 +744,10 @@ module ctrl_regs #(
         .lb_rdata              (lb_rdata[63:32]),
         .phase_valid           (algo_phase_valid),
         .phase_error           (algo_phase_error),
-        .region_drop           (region_drop),
-        .region_invalid        (region_invalid),
+        .region_count_strobe   (region_count_strobe),
+        .region_count_region   (region_count_region),
+        .region_drop_count     (region_drop_count),
+        .region_invalid_count  (region_invalid_count),
         .region_schedule_error (region_schedule_error),
         .candidate_overflow    (candidate_overflow),
         .wt_wr                 (wt_wr),
@@ -617,7 +769,7 @@ module ctrl_regs #(
             wire [29:0]  offset_in;
             wire [47:0]  tag_in;
             wire [47:0]  status_in;
-            wire [5:0]   crc_in, bad_in, unlock_in, lock_in;
+            wire [5:0]   crc_in, bad_in, unlock_in, lock_in, masked_in;
             wire [7:0]   play_enable, play_active, spy_arm, spy_busy;
             wire [71:0]  play_last;
             wire [47:0]  spy_frames;
@@ -628,7 +780,7 @@ module ctrl_regs #(
             wire [255:0] mem_rdata;
 
             for (p = 0; p < 6; p = p + 1) begin : lanes
-                localparam integer L = rx_lane(w, p);
+                localparam integer L = input_lane(w, p);
                 assign reset_in[p]            = rx_reset[L];
                 assign state_in[2*p +: 2]     = rx_state[2*L +: 2];
                 assign step_in[4*p +: 4]      = rx_step[4*L +: 4];
@@ -640,6 +792,7 @@ module ctrl_regs #(
                 assign bad_in[p]              = rx_bad_frame[L];
                 assign unlock_in[p]           = rx_unlock[L];
                 assign lock_in[p]             = rx_lock[L];
+                assign masked_in[p]           = rx_masked[L];
                 assign play_active[p]         = rx_play_active[L];
                 assign spy_busy[p]            = rx_spy_busy[L];
                 assign spy_frames[6*p +: 6]   = rx_spy_frames[6*L +: 6];
@@ -698,6 +851,7 @@ module ctrl_regs #(
                 .rx_bad_frame      (bad_in),
                 .rx_unlock         (unlock_in),
                 .rx_lock           (lock_in),
+                .rx_masked         (masked_in),
                 .tx_last_tag       (tx_last_tag[16*w +: 16]),
                 .tx_last_status    (tx_last_status[16*w +: 16]),
                 .tx_schedule_error (tx_schedule_error[2*w +: 2]),

@@ -37,6 +37,7 @@ module ctrl_word_regs #(
     input  wire [5:0]   rx_bad_frame,
     input  wire [5:0]   rx_unlock,
     input  wire [5:0]   rx_lock,
+    input  wire [5:0]   rx_masked,
 
     // output lanes of this domain
     input  wire [15:0]  tx_last_tag,
@@ -63,7 +64,8 @@ module ctrl_word_regs #(
 
     // ---------------------------------------------------------------- counters
 
-    localparam integer COUNTERS = 27;
+    // lane counters, masked events, schedule errors, phase errors
+    localparam integer COUNTERS = 33;
 
     reg  [23:0] lane_pulses;
     integer     n;
@@ -77,23 +79,26 @@ module ctrl_word_regs #(
     wire        count_done;
     wire [31:0] count_value;
     reg         count_read;
-    reg  [4:0]  count_index;
+    reg  [5:0]  count_index;
+    wire [5:0]  unused_visit;
 
     // schedule errors may come once per output slot
     ctrl_counters #(
         .COUNT   (COUNTERS),
-        .INDEX   (5),
+        .INDEX   (6),
         .PENDING (2),
-        .WIDE    (27'h300_0000)
+        .WIDE    (33'h0_C000_0000)
     ) counters (
-        .clk        (clk),
-        .rst        (rst),
-        .clear      (counter_clear),
-        .increment  ({phase_error, tx_schedule_error, lane_pulses}),
-        .read       (count_read),
-        .read_index (count_index),
-        .read_done  (count_done),
-        .read_value (count_value)
+        .clk          (clk),
+        .rst          (rst),
+        .clear        (counter_clear),
+        .increment    ({phase_error, tx_schedule_error, rx_masked, lane_pulses}),
+        .visit_index  (unused_visit),
+        .visit_amount (2'd0),
+        .read         (count_read),
+        .read_index   (count_index),
+        .read_done    (count_done),
+        .read_value   (count_value)
     );
 
     // ---------------------------------------------------------------- decode
@@ -101,7 +106,6 @@ module ctrl_word_regs #(
     // The address is held by the bridge for the whole access, so its decode
     // is registered once when the request arrives.
     reg         is_output;
-    reg         lane_odd;
     reg  [8:0]  offset;
     reg         is_domain;
     reg         lane_valid;
@@ -115,23 +119,34 @@ module ctrl_word_regs #(
     reg         is_spy_control;
     reg         is_domain_status;
     reg         is_domain_counter;
-    reg  [4:0]  counter;
+    reg  [5:0]  counter;
+
+    // register read, one-hot
+    reg         read_state;
+    reg         read_tap;
+    reg         read_offset;
+    reg         read_last;
+    reg         read_playback;
+    reg         read_spy;
+    reg         read_phase;
 
     wire        address_output  = lb_addr[15];
     wire [2:0]  address_lane    = lb_addr[14:12];
     wire [11:0] address_offset  = lb_addr[11:0];
     wire [2:0]  address_channel = address_output ? {2'b11, address_lane[0]} : address_lane;
+    wire        address_rx      = !address_output && address_lane < 3'd6;
+    wire        address_tx      = address_output && address_lane < 3'd2;
 
     always @(posedge clk) begin
         if (lb_req) begin
             is_output         <= address_output;
-            lane_odd          <= address_lane[0];
             offset            <= address_offset[8:0];
             is_domain         <= !address_output && address_lane == 3'd7;
-            lane_valid        <= address_output ? (address_lane < 3'd2) : (address_lane < 3'd6);
+            lane_valid        <= address_rx || address_tx;
             channel_hot       <= 8'd1 << address_channel;
             is_counter        <= address_output ? (address_offset == 12'h004)
-                                                : (address_offset[11:2] == 10'h001);
+                                                : (address_offset[11:2] == 10'h001 ||
+                                                   address_offset == 12'h00A);
             is_play           <= (address_offset[11:9] == 3'b010);
             is_spy            <= (address_offset[11:9] == 3'b100);
             is_lane_register  <= !address_output && address_offset[11:2] == 10'h000;
@@ -140,8 +155,22 @@ module ctrl_word_regs #(
             is_spy_control    <= (address_offset == 12'h009);
             is_domain_status  <= (address_offset == 12'h000);
             is_domain_counter <= (address_offset == 12'h001);
-            counter           <= address_output ? 5'd24 + {4'd0, address_lane[0]}
-                                                : {address_lane, address_offset[1:0]};
+            if (address_output)
+                counter <= 6'd30 + {5'd0, address_lane[0]};
+            else if (address_offset[3])
+                counter <= 6'd24 + {3'd0, address_lane};
+            else
+                counter <= {1'b0, address_lane, address_offset[1:0]};
+
+            read_state    <= !lb_we && address_rx && address_offset == 12'h000;
+            read_tap      <= !lb_we && address_rx && address_offset == 12'h001;
+            read_offset   <= !lb_we && address_rx && address_offset == 12'h002;
+            read_last     <= !lb_we && (address_rx ? address_offset == 12'h003
+                                                   : address_tx && address_offset == 12'h000);
+            read_playback <= !lb_we && (address_rx || address_tx) && address_offset == 12'h008;
+            read_spy      <= !lb_we && (address_rx || address_tx) && address_offset == 12'h009;
+            read_phase    <= !lb_we && !address_output && address_lane == 3'd7 &&
+                             address_offset == 12'h000;
         end
     end
 
@@ -149,24 +178,28 @@ module ctrl_word_regs #(
 
     // ---------------------------------------------------------------- selected lane
 
-    reg [33:0] rx_select;
+    reg [33:0] lane_select;
     reg [17:0] channel_select;
     reg [31:0] memory_select;
     reg [31:0] memory_view;
     reg        ack_now;
-    reg [33:0] rx_view;
-    reg [15:0] tx_view;
+    reg [33:0] lane_view;
     reg [17:0] channel_view;
 
-    // one-hot AND-OR selection maps to fewer LUTs than an indexed mux here
+    // One-hot AND-OR selection maps to fewer LUTs than an indexed mux here.
+    // The last tag and status of an output lane share the bits of an input
+    // lane's.
     always @(*) begin
-        rx_select      = 34'd0;
+        lane_select    = 34'd0;
         channel_select = 18'd0;
         memory_select  = 32'd0;
         for (n = 0; n < 6; n = n + 1)
-            rx_select = rx_select | ({34{channel_hot[n]}} &
-                        {rx_last_status[8*n +: 8], rx_last_tag[8*n +: 8], rx_offset[5*n +: 5],
-                         rx_tap[7*n +: 7], rx_step[4*n +: 4], rx_state[2*n +: 2]});
+            lane_select = lane_select | ({34{channel_hot[n]}} &
+                          {rx_last_status[8*n +: 8], rx_last_tag[8*n +: 8], rx_offset[5*n +: 5],
+                           rx_tap[7*n +: 7], rx_step[4*n +: 4], rx_state[2*n +: 2]});
+        for (n = 0; n < 2; n = n + 1)
+            lane_select = lane_select | ({34{channel_hot[6+n]}} &
+                          {tx_last_status[8*n +: 8], tx_last_tag[8*n +: 8], 18'd0});
         for (n = 0; n < 8; n = n + 1) begin
             channel_select = channel_select | ({18{channel_hot[n]}} &
                              {spy_frames[6*n +: 6], spy_busy[n], play_last[9*n +: 9],
@@ -179,12 +212,8 @@ module ctrl_word_regs #(
     // memory answer before it is passed on, because the lanes of a domain
     // sit along a whole bank edge.
     always @(posedge clk) begin
-        memory_view  <= memory_select;
-        ack_now      <= |(channel_hot & mem_ack);
-        rx_view      <= rx_select;
+        lane_view    <= lane_select;
         channel_view <= channel_select;
-        tx_view      <= lane_odd ? {tx_last_status[15:8], tx_last_tag[15:8]}
-                                 : {tx_last_status[7:0],  tx_last_tag[7:0]};
     end
 
     wire [5:0] frames   = channel_view[17:12];
@@ -202,12 +231,19 @@ module ctrl_word_regs #(
 
     reg [1:0]  action;
     reg [2:0]  plain_code;
-    reg [31:0] plain_value;
+
+    wire [31:0] plain_value =
+        ({32{read_state}}    & {24'd0, lane_view[5:2], 2'd0, lane_view[1:0]}) |
+        ({32{read_tap}}      & {25'd0, lane_view[12:6]}) |
+        ({32{read_offset}}   & {{27{lane_view[17]}}, lane_view[17:13]}) |
+        ({32{read_last}}     & {16'd0, lane_view[33:18]}) |
+        ({32{read_playback}} & {7'd0, last, 14'd0, active, enabled}) |
+        ({32{read_spy}}      & {18'd0, frames, 7'd0, spy_now}) |
+        ({32{read_phase}}    & {31'd0, phase_valid});
 
     always @(*) begin
-        action      = PLAIN;
-        plain_code  = `CODE_OK;
-        plain_value = 32'd0;
+        action     = PLAIN;
+        plain_code = `CODE_OK;
 
         if (is_domain) begin
             if (is_domain_counter && !lb_we)
@@ -216,8 +252,6 @@ module ctrl_word_regs #(
                 plain_code = `CODE_ADDRESS;
             else if (lb_we)
                 plain_code = `CODE_ACCESS;
-            else
-                plain_value = {31'd0, phase_valid};
         end else if (!lane_valid) begin
             plain_code = `CODE_ADDRESS;
         end else if (is_counter) begin
@@ -228,27 +262,14 @@ module ctrl_word_regs #(
                 action = COUNT;
         end else if (in_reset) begin
             action = HOLD;
-        end else if (is_lane_register) begin
+        end else if (is_lane_register || is_out_status) begin
             if (lb_we)
                 plain_code = `CODE_ACCESS;
-            else case (offset[1:0])
-                2'd0:    plain_value = {24'd0, rx_view[5:2], 2'd0, rx_view[1:0]};
-                2'd1:    plain_value = {25'd0, rx_view[12:6]};
-                2'd2:    plain_value = {{27{rx_view[17]}}, rx_view[17:13]};
-                default: plain_value = {16'd0, rx_view[33:18]};
-            endcase
-        end else if (is_out_status) begin
-            if (lb_we)
-                plain_code = `CODE_ACCESS;
-            else
-                plain_value = {16'd0, tx_view};
         end else if (is_playback) begin
-            plain_value = {7'd0, last, 14'd0, active, enabled};
+            plain_code = `CODE_OK;
         end else if (is_spy_control) begin
             if (lb_we && lb_wdata[0] && spy_now)
                 plain_code = `CODE_BUSY;
-            else
-                plain_value = {18'd0, frames, 7'd0, spy_now};
         end else if (is_spy && lb_we) begin
             plain_code = `CODE_ACCESS;
         end else if (is_spy && spy_now) begin
@@ -260,9 +281,6 @@ module ctrl_word_regs #(
         end else begin
             plain_code = `CODE_ADDRESS;
         end
-
-        if (lb_we && plain_code == `CODE_OK)
-            plain_value = 32'd0;
     end
 
     // ---------------------------------------------------------------- access
@@ -281,6 +299,17 @@ module ctrl_word_regs #(
     reg [1:0]  decided;
     reg [2:0]  decided_code;
     reg [31:0] decided_value;
+
+    // Every answer value reads 0 outside its own answer, so the read data is
+    // their OR. The memory word is kept only after the answer of a read.
+    wire memory_answer = |(channel_hot & mem_ack);
+    wire plain_answer  = state == DISPATCH && decided == PLAIN;
+
+    always @(posedge clk) begin
+        ack_now     <= memory_answer;
+        memory_view <= (memory_answer && !mem_we && state == WAIT) ? memory_select : 32'd0;
+        lb_rdata    <= ({32{plain_answer}} & decided_value) | count_value | memory_view;
+    end
 
     always @(posedge clk) begin
         lb_ack     <= 1'b0;
@@ -325,15 +354,14 @@ module ctrl_word_regs #(
                         if (is_spy_control)
                             spy_arm <= channel_hot & {8{lb_wdata[0]}};
                     end
-                    lb_ack   <= 1'b1;
-                    lb_code  <= decided_code;
-                    lb_rdata <= decided_value;
-                    state    <= IDLE;
+                    lb_ack  <= 1'b1;
+                    lb_code <= decided_code;
+                    state   <= IDLE;
                 end
 
                 COUNT: begin
                     count_read  <= 1'b1;
-                    count_index <= is_domain ? 5'd26 : counter;
+                    count_index <= is_domain ? 6'd32 : counter;
                     timer       <= 7'd0;
                     state       <= WAIT;
                 end
@@ -354,10 +382,9 @@ module ctrl_word_regs #(
                     timer <= timer + 7'd1;
                     state <= DECODE;
                     if (timer == HOLD_LAST[6:0]) begin
-                        lb_ack   <= 1'b1;
-                        lb_code  <= `CODE_RESET;
-                        lb_rdata <= 32'd0;
-                        state    <= IDLE;
+                        lb_ack  <= 1'b1;
+                        lb_code <= `CODE_RESET;
+                        state   <= IDLE;
                     end
                 end
                 endcase
@@ -365,15 +392,13 @@ module ctrl_word_regs #(
             WAIT: begin
                 timer <= timer + 7'd1;
                 if (count_done || ack_now) begin
-                    lb_ack   <= 1'b1;
-                    lb_code  <= `CODE_OK;
-                    lb_rdata <= (count_done || !mem_we) ? (count_done ? count_value : memory_view) : 32'd0;
-                    state    <= IDLE;
+                    lb_ack  <= 1'b1;
+                    lb_code <= `CODE_OK;
+                    state   <= IDLE;
                 end else if (timer == MEMORY_LAST[6:0] && !is_counter && !is_domain) begin
-                    lb_ack   <= 1'b1;
-                    lb_code  <= `CODE_TIMEOUT;
-                    lb_rdata <= 32'd0;
-                    state    <= IDLE;
+                    lb_ack  <= 1'b1;
+                    lb_code <= `CODE_TIMEOUT;
+                    state   <= IDLE;
                 end
             end
 

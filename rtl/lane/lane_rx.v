@@ -9,9 +9,7 @@ module lane_rx (
     input  wire        rst,
     input  wire [8:0]  phase,
     input  wire        phase_valid,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [7:0]  tag,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     input  wire [3:0]  rx_nibble,
     output wire        delay_move,
@@ -33,17 +31,23 @@ module lane_rx (
     output reg         cnt_bad_frame,
     output reg         cnt_unlock,
     output reg         cnt_lock,
+    output reg         cnt_masked,
 
-    input  wire        pb_enable,
-    input  wire        pb_wr,
-    input  wire [4:0]  pb_addr,
-    input  wire [15:0] pb_wr_data,
-    output reg  [15:0] pb_rd_data,
+    input  wire        mem_req,
+    input  wire        mem_we,
+    input  wire        mem_spy,
+    input  wire [8:0]  mem_addr,
+    input  wire [31:0] mem_wdata,
+    output wire        mem_ack,
+    output wire [31:0] mem_rdata,
+
+    input  wire        play_enable,
+    input  wire [8:0]  play_last,
+    output wire        play_active,
 
     input  wire        spy_arm,
-    output reg         spy_busy,
-    input  wire [9:0]  spy_rd_addr,
-    output reg  [17:0] spy_rd_data
+    output wire        spy_busy,
+    output wire [5:0]  spy_frames
 );
 
     localparam [15:0] SYNC = `PF_SYNC;
@@ -69,6 +73,15 @@ module lane_rx (
             select_nibble = 4'd0;
             for (s = 0; s < 9; s = s + 1)
                 select_nibble = select_nibble | ({4{shift[s]}} & bits[s +: 4]);
+        end
+    endfunction
+
+    // one-hot shift to its number
+    function [3:0] shift_number;
+        input [8:1] shift;
+        begin
+            shift_number = {shift[8], |shift[7:4], |{shift[7:6], shift[3:2]},
+                            |{shift[7], shift[5], shift[3], shift[1]}};
         end
     endfunction
 
@@ -101,52 +114,33 @@ module lane_rx (
     end
 
     // ------------------------------------------------------------------------
-    // Playback buffer
+    // Nominal frame start
     // ------------------------------------------------------------------------
 
-    // Bus words hold four nibbles, the earliest in bits 15:12. A bus access
-    // that meets a replay read of the same word has an undefined result.
-    (* ram_style = "block", no_rw_check *)
-    reg  [3:0]  playback [0:127];
-    reg  [3:0]  playback_read;
-    reg  [3:0]  playback_nibble;
-    integer     n;
+    // The first replayed nibble takes the place of the one sampled at phase
+    // 0. The start is predicted from the last phase, so a reload of the
+    // phase counter starts or stops a replay only at the next wrap.
+    reg        nominal_start;
+    wire [3:0] play_nibble;
 
-    // The replay nibble feeds the sync search one cycle ahead, so it is read
-    // a phase early and passed through a flop. The block RAM output alone is
-    // too slow for that logic.
-    wire [6:0]  playback_address = (phase == `PF_WORD_PERIOD - 1) ? 7'd0 : phase[6:0] + 7'd1;
-
-    always @(posedge clk) begin
-        for (n = 0; n < 4; n = n + 1) begin
-            pb_rd_data[15-4*n -: 4] <= playback[{pb_addr, n[1:0]}];
-            if (pb_wr)
-                playback[{pb_addr, n[1:0]}] <= pb_wr_data[15-4*n -: 4];
-        end
-    end
-
-    always @(posedge clk) begin
-        playback_read   <= playback[playback_address];
-        playback_nibble <= playback_read;
-    end
+    always @(posedge clk)
+        nominal_start <= phase_valid & (phase == `PF_WORD_PERIOD - 1);
 
     // ------------------------------------------------------------------------
     // Input stage
     // ------------------------------------------------------------------------
 
     reg  [3:0]  rx_sample;
-    reg         playback_on;
     reg  [8:0]  phase_delay;
     reg         valid_delay;
     reg  [3:0]  nibble;
     reg         stream_valid;
     reg  [7:0]  history;
 
-    wire [3:0]  incoming = playback_on ? playback_nibble : rx_sample;
+    wire [3:0]  incoming = play_active ? play_nibble : rx_sample;
 
     always @(posedge clk) begin
         rx_sample    <= rx_nibble;
-        playback_on  <= pb_enable;
         phase_delay  <= phase;
         valid_delay  <= phase_valid;
 
@@ -164,6 +158,15 @@ module lane_rx (
 
     // phases 0 to 6 as a one-hot chain from the phase 0 decode
     reg  [6:0] early;
+
+    // The frame sequencer runs through the lane reset and has no reset of
+    // its own. An invalid stream and an empty phase chain from configuration
+    // clear it in the first cycle.
+    initial begin
+        valid_delay  = 1'b0;
+        stream_valid = 1'b0;
+        early        = 7'd0;
+    end
 
     always @(posedge clk)
         early <= {early[5:0], valid_delay & (phase_delay == 9'd0)};
@@ -348,6 +351,7 @@ module lane_rx (
     reg  [63:0] assembly;
     reg         assembly_clear;
     reg  [15:0] recent;
+    reg  [15:0] recent_before;
     reg  [15:0] lane_header;
     reg  [15:0] crc;
 
@@ -367,6 +371,9 @@ module lane_rx (
             assembly <= {assembly[59:0], nibble_now};
 
         recent <= ({16{start_hit}} & SYNC) | ({16{~start_hit}} & {recent[11:0], nibble_recent});
+
+        // nibbles shifted out of recent, for the spy words
+        recent_before <= {recent_before[11:0], recent[15:12]};
 
         if (running && step == 7'd4)
             lane_header <= recent;
@@ -404,6 +411,20 @@ module lane_rx (
     assign fifo_wr_data = {1'b0, write_trailer, write_slot, 3'b000,
                            assembly[63:19],
                            write_trailer ? trailer : assembly[18:0]};
+
+    // ------------------------------------------------------------------------
+    // Masked events
+    // ------------------------------------------------------------------------
+
+    // The trailer of an unused or bad frame masks the lane for its event. A
+    // frame that met the lane reset at any time is not counted.
+    reg frame_reset;
+
+    always @(posedge clk) begin
+        frame_reset <= rst_local | (frame_reset & ~start);
+        cnt_masked  <= fifo_wr & write_trailer & ~(frame_used & frame_good)
+                     & ~frame_reset & ~rst_local;
+    end
 
     // ------------------------------------------------------------------------
     // Alignment state machine
@@ -507,9 +528,7 @@ module lane_rx (
     end
 
     // offset = 4*quarter - shift, two's complement
-    wire [3:0] lock_shift = {lock_select[8], |lock_select[7:4],
-                             |{lock_select[7:6], lock_select[3:2]},
-                             |{lock_select[7], lock_select[5], lock_select[3], lock_select[1]}};
+    wire [3:0] lock_shift = shift_number(lock_select[8:1]);
 
     always @(posedge clk)
         lane_offset <= {1'b0, lock_quarter, 2'b00} - {1'b0, lock_shift};
@@ -568,35 +587,74 @@ module lane_rx (
     assign lane_tap   = tap;
 
     // ------------------------------------------------------------------------
-    // Spy buffer
+    // Spy words
     // ------------------------------------------------------------------------
 
-    // Records of 32 words, of which words 0 to 26 hold the frame. Bit 17 is
-    // the used flag, bit 16 the sync check (the CRC check in word 26).
-    (* ram_style = "block", no_rw_check *)
-    reg  [17:0] spy [0:1023];
-    reg  [4:0]  spy_record;
-    reg         spy_frame;
+    // A record opens in the cycle after a frame start, which comes after the
+    // judgement of the frame before. It takes words 14 and 15 first, then
+    // word k at step 8k+4 and word 13 after the judgement. The first record
+    // waits for a phase 0 after the arm, so a capture begins with the frame
+    // of the next nominal frame start.
+    reg         first_after;
+    reg  [7:0]  start_tag;
+    reg  [4:0]  frame_offset;
+    reg         spy_write;
+    reg  [3:0]  spy_word;
+    reg  [31:0] spy_data;
 
-    wire        spy_write = spy_frame & running & (step[1:0] == 2'd0);
-    wire [17:0] spy_word  = {frame_used,
-                             frame_end ? crc_good : frame_sync,
-                             recent};
-
-    wire spy_end   = spy_frame & frame_end;
-    wire spy_full  = spy_end & (spy_record == 5'd31);
-    wire spy_clear = rst_local | spy_arm;
+    wire word_due = running & (step[2:0] == 3'd4) & (step[6:3] <= 4'd12);
 
     always @(posedge clk) begin
-        spy_busy   <= ~rst_local & (spy_arm | (spy_busy & ~spy_full));
-        spy_record <= {5{~spy_clear}} & (spy_record + {4'd0, spy_end});
-        spy_frame  <= ~spy_clear & (start ? (spy_busy & ~spy_full) : (spy_frame & ~spy_end));
+        first_after  <= first;
+        frame_offset <= {1'b0, frame_quarter, 2'b00} - {1'b0, shift_number(shift_select[8:1])};
+        if (start)
+            start_tag <= tag;
+
+        spy_write <= word_due | judge | first | first_after;
+
+        if (judge) begin
+            spy_word <= 4'd13;
+            spy_data <= {recent, frame_good, frame_used, 9'd0, frame_offset};
+        end else if (first) begin
+            spy_word <= 4'd14;
+            spy_data <= {24'd0, start_tag};
+        end else if (first_after) begin
+            spy_word <= 4'd15;
+            spy_data <= 32'd0;
+        end else begin
+            spy_word <= step[6:3];
+            spy_data <= {recent_before, recent};
+        end
     end
 
-    always @(posedge clk) begin
-        if (spy_write)
-            spy[{spy_record, step[6:2]}] <= spy_word;
-        spy_rd_data <= spy[spy_rd_addr];
-    end
+    // ------------------------------------------------------------------------
+    // Playback and spy memories
+    // ------------------------------------------------------------------------
+
+    lane_mem memories (
+        .clk             (clk),
+        .rst             (rst_local),
+        .port_rst        (rst),
+        .mem_req         (mem_req),
+        .mem_we          (mem_we),
+        .mem_spy         (mem_spy),
+        .mem_addr        (mem_addr),
+        .mem_wdata       (mem_wdata),
+        .mem_ack         (mem_ack),
+        .mem_rdata       (mem_rdata),
+        .play_enable     (play_enable),
+        .play_last       (play_last),
+        .play_active     (play_active),
+        .play_frame_end  (nominal_start),
+        .play_nibble     (play_nibble),
+        .spy_arm         (spy_arm),
+        .spy_busy        (spy_busy),
+        .spy_frames      (spy_frames),
+        .spy_frame_start (nominal_start),
+        .spy_record_end  (first),
+        .spy_write       (spy_write),
+        .spy_word        (spy_word),
+        .spy_data        (spy_data)
+    );
 
 endmodule

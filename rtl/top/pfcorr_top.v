@@ -5,7 +5,8 @@
 `include "pf_params.vh"
 
 module pfcorr_top #(
-    parameter WEIGHT_FILE = "tables/weights_default.hex"
+    parameter         WEIGHT_FILE      = "tables/weights_default.hex",
+    parameter integer PHY_RESET_CYCLES = 1250000
 ) (
     input  wire        machine_clk,
     input  wire        event_marker,
@@ -167,13 +168,7 @@ module pfcorr_top #(
     wire [32*24-1:0] rx_mem_wdata;
     wire [23:0]      rx_mem_ack;
     wire [32*24-1:0] rx_mem_rdata;
-
-    // lane memories are not yet connected
-    assign rx_play_active = 24'd0;
-    assign rx_spy_busy    = 24'd0;
-    assign rx_spy_frames  = {6*24{1'b0}};
-    assign rx_mem_ack     = rx_mem_req;
-    assign rx_mem_rdata   = {32*24{1'b0}};
+    wire [23:0]      rx_masked;
 
     genvar l;
     generate
@@ -232,15 +227,20 @@ module pfcorr_top #(
                 .cnt_bad_frame   (rx_bad_frame[l]),
                 .cnt_unlock      (rx_unlock[l]),
                 .cnt_lock        (rx_lock[l]),
-                .pb_enable       (1'b0),
-                .pb_wr           (1'b0),
-                .pb_addr         (5'd0),
-                .pb_wr_data      (16'd0),
-                .pb_rd_data      (),
-                .spy_arm         (1'b0),
-                .spy_busy        (),
-                .spy_rd_addr     (10'd0),
-                .spy_rd_data     ()
+                .cnt_masked      (rx_masked[l]),
+                .mem_req         (rx_mem_req[l]),
+                .mem_we          (rx_mem_we[l]),
+                .mem_spy         (rx_mem_spy[l]),
+                .mem_addr        (rx_mem_addr[9*l +: 9]),
+                .mem_wdata       (rx_mem_wdata[32*l +: 32]),
+                .mem_ack         (rx_mem_ack[l]),
+                .mem_rdata       (rx_mem_rdata[32*l +: 32]),
+                .play_enable     (rx_play_enable[l]),
+                .play_last       (rx_play_last[9*l +: 9]),
+                .play_active     (rx_play_active[l]),
+                .spy_arm         (rx_spy_arm[l]),
+                .spy_busy        (rx_spy_busy[l]),
+                .spy_frames      (rx_spy_frames[6*l +: 6])
             );
 
             // The receiver keeps writing seven entries per event through its
@@ -550,8 +550,30 @@ module pfcorr_top #(
     // ========================================================================
     // Ethernet and registers
     // ========================================================================
+    wire [47:0] mac_address;
+    wire [31:0] ip_address;
+    wire        eth_rx_reset;
+    wire        phy_reset_hold;
     wire        eth_rx_clock_ok;
-    wire        eth_rx_frame;
+    wire        eth_rx_in_reset;
+    wire        mdio_start;
+    wire [31:0] mdio_command;
+    wire        mdio_busy;
+    wire [15:0] mdio_rdata;
+    wire        mdio_rdata_valid;
+    wire [6:0]  mac_count;
+    wire [11:0] engine_count;
+
+    wire [7:0]  eth_rx_data;
+    wire        eth_rx_valid;
+    wire        eth_rx_last;
+    wire        eth_rx_drop;
+    wire        eth_rx_ready;
+    wire [7:0]  eth_tx_data;
+    wire        eth_tx_valid;
+    wire        eth_tx_last;
+    wire        eth_tx_ready;
+
     wire        cb_req;
     wire        cb_we;
     wire [31:0] cb_addr;
@@ -560,52 +582,80 @@ module pfcorr_top #(
     wire        cb_err;
     wire [31:0] cb_rdata;
 
-    eth_stub ethernet (
-        .clk_ctrl     (control_clk),
-        .rst_ctrl     (control_rst),
-        .rgmii_rxc    (rgmii_rxc),
-        .rgmii_rx_ctl (rgmii_rx_ctl),
-        .rgmii_rxd    (rgmii_rxd),
-        .rgmii_txc    (rgmii_txc),
-        .rgmii_tx_ctl (rgmii_tx_ctl),
-        .rgmii_txd    (rgmii_txd),
-        .mdc          (mdc),
-        .mdio         (mdio),
-        .phy_reset_n  (phy_reset_n),
-        .rx_clock_ok  (eth_rx_clock_ok),
-        .rx_frame     (eth_rx_frame),
-        .cb_req       (cb_req),
-        .cb_we        (cb_we),
-        .cb_addr      (cb_addr),
-        .cb_wdata     (cb_wdata),
-        .cb_ack       (cb_ack),
-        .cb_err       (cb_err),
-        .cb_rdata     (cb_rdata)
+    eth_mac #(
+        .PHY_RESET_CYCLES (PHY_RESET_CYCLES)
+    ) ethernet (
+        .clk_ctrl            (control_clk),
+        .rst_ctrl            (control_rst),
+        .eth_rx_reset        (eth_rx_reset),
+        .phy_reset_hold      (phy_reset_hold),
+        .rgmii_rxc           (rgmii_rxc),
+        .rgmii_rx_ctl        (rgmii_rx_ctl),
+        .rgmii_rxd           (rgmii_rxd),
+        .rgmii_txc           (rgmii_txc),
+        .rgmii_tx_ctl        (rgmii_tx_ctl),
+        .rgmii_txd           (rgmii_txd),
+        .mdc                 (mdc),
+        .mdio                (mdio),
+        .phy_reset_n         (phy_reset_n),
+        .rx_data             (eth_rx_data),
+        .rx_valid            (eth_rx_valid),
+        .rx_last             (eth_rx_last),
+        .rx_drop             (eth_rx_drop),
+        .rx_ready            (eth_rx_ready),
+        .tx_data             (eth_tx_data),
+        .tx_valid            (eth_tx_valid),
+        .tx_last             (eth_tx_last),
+        .tx_ready            (eth_tx_ready),
+        .mdio_start          (mdio_start),
+        .mdio_command        (mdio_command),
+        .mdio_busy           (mdio_busy),
+        .mdio_rdata          (mdio_rdata),
+        .mdio_rdata_valid    (mdio_rdata_valid),
+        .rx_clock_ok         (eth_rx_clock_ok),
+        .rx_in_reset         (eth_rx_in_reset),
+        .count_rx_frames     (mac_count[0]),
+        .count_rx_fcs_errors (mac_count[1]),
+        .count_tx_frames     (mac_count[2]),
+        .count_rx_phy_errors (mac_count[3]),
+        .count_rx_runts      (mac_count[4]),
+        .count_rx_oversize   (mac_count[5]),
+        .count_rx_overflows  (mac_count[6])
     );
 
-    wire [15:0] region_drop;
-    wire [15:0] region_invalid;
-
-    wire counter_reset;
-
-    reset_pipe counter_reset_pipe (.clk(algo_clk), .rst_in(algo_rst), .rst_out(counter_reset));
-
-    count_pulses drop_pulses (
-        .clk    (algo_clk),
-        .rst    (counter_reset),
-        .strobe (rg_count_strobe),
-        .region (rg_count_region),
-        .counts (rg_drop_count),
-        .pulses (region_drop)
-    );
-
-    count_pulses invalid_pulses (
-        .clk    (algo_clk),
-        .rst    (counter_reset),
-        .strobe (rg_count_strobe),
-        .region (rg_count_region),
-        .counts (rg_invalid_count),
-        .pulses (region_invalid)
+    eth_engine protocol (
+        .clk_ctrl               (control_clk),
+        .rst_ctrl               (control_rst),
+        .mac_address            (mac_address),
+        .ip_address             (ip_address),
+        .rx_data                (eth_rx_data),
+        .rx_valid               (eth_rx_valid),
+        .rx_last                (eth_rx_last),
+        .rx_drop                (eth_rx_drop),
+        .rx_ready               (eth_rx_ready),
+        .tx_data                (eth_tx_data),
+        .tx_valid               (eth_tx_valid),
+        .tx_last                (eth_tx_last),
+        .tx_ready               (eth_tx_ready),
+        .cb_req                 (cb_req),
+        .cb_we                  (cb_we),
+        .cb_addr                (cb_addr),
+        .cb_wdata               (cb_wdata),
+        .cb_ack                 (cb_ack),
+        .cb_err                 (cb_err),
+        .cb_rdata               (cb_rdata),
+        .count_requests         (engine_count[0]),
+        .count_duplicates       (engine_count[1]),
+        .count_out_of_sequence  (engine_count[2]),
+        .count_malformed        (engine_count[3]),
+        .count_status_requests  (engine_count[4]),
+        .count_address_drops    (engine_count[5]),
+        .count_protocol_drops   (engine_count[6]),
+        .count_ip_errors        (engine_count[7]),
+        .count_ip_address_drops (engine_count[8]),
+        .count_port_drops       (engine_count[9]),
+        .count_arp_replies      (engine_count[10]),
+        .count_icmp_replies     (engine_count[11])
     );
 
     // Candidate overflow comes from the sort of the region that pe_region
@@ -637,10 +687,20 @@ module pfcorr_top #(
         .machine_clock_ok      (machine_clock_ok),
         .machine_hold          (!startup_done),
         .clock_loss            (clock_loss),
-        .mac_address           (),
-        .ip_address            (),
+        .mac_address           (mac_address),
+        .ip_address            (ip_address),
+        .eth_rx_reset          (eth_rx_reset),
+        .phy_reset_hold        (phy_reset_hold),
         .eth_rx_clock_ok       (eth_rx_clock_ok),
-        .eth_count             (7'd0),
+        .eth_rx_in_reset       (eth_rx_in_reset),
+        .phy_reset_n           (phy_reset_n),
+        .mdio_start            (mdio_start),
+        .mdio_command          (mdio_command),
+        .mdio_busy             (mdio_busy),
+        .mdio_rdata            (mdio_rdata),
+        .mdio_rdata_valid      (mdio_rdata_valid),
+        .mac_count             (mac_count),
+        .engine_count          (engine_count),
         .clk_event             (event_clk),
         .rst_event             (event_rst),
         .marker_delay          (marker_delay),
@@ -649,8 +709,10 @@ module pfcorr_top #(
         .rst_algo              (algo_rst),
         .algo_phase_valid      (algo_phase_valid),
         .algo_phase_error      (algo_phase_error),
-        .region_drop           (region_drop),
-        .region_invalid        (region_invalid),
+        .region_count_strobe   (rg_count_strobe),
+        .region_count_region   (rg_count_region),
+        .region_drop_count     (rg_drop_count),
+        .region_invalid_count  (rg_invalid_count),
         .region_schedule_error (rg_schedule_error),
         .candidate_overflow    (candidate_overflow),
         .wt_wr                 (wt_wr),
@@ -675,6 +737,7 @@ module pfcorr_top #(
         .rx_bad_frame          (rx_bad_frame),
         .rx_unlock             (rx_unlock),
         .rx_lock               (rx_lock),
+        .rx_masked             (rx_masked),
         .rx_play_enable        (rx_play_enable),
         .rx_play_last          (rx_play_last),
         .rx_play_active        (rx_play_active),

@@ -33,8 +33,6 @@ wrong: $(BUILD)/tb_ctrl_regs
 
 lint:
 	verilator --lint-only -Wall $(INCLUDE) --top-module ctrl_regs $(RTL)
-	verilator --lint-only -Wall $(INCLUDE) --top-module eth_stub \
-	  $(ROOT)/rtl/ctrl/eth_stub.v $(ROOT)/rtl/ctrl/ctrl_sync.v ODDRX1F.v
 
 clean:
 	rm -f $(BUILD)/tb_ctrl_regs $(BUILD)/tb_ctrl_regs*.log

@@ -132,10 +132,13 @@ module tb_ctrl_regs;
     reg  [23:0]  rx_bad_frame = 24'd0;
     reg  [23:0]  rx_unlock = 24'd0;
     reg  [23:0]  rx_lock = 24'd0;
+    reg  [23:0]  rx_masked = 24'd0;
     reg  [7:0]   tx_schedule_error = 8'd0;
     reg  [3:0]   word_phase_error = 4'd0;
-    reg  [15:0]  region_drop = 16'd0;
-    reg  [15:0]  region_invalid = 16'd0;
+    reg          region_count_strobe = 1'b0;
+    reg  [1:0]   region_count_region = 2'd0;
+    reg  [23:0]  region_drop_count = 24'd0;
+    reg  [23:0]  region_invalid_count = 24'd0;
     reg  [3:0]   candidate_overflow = 4'd0;
     reg          region_schedule_error = 1'b0;
     reg          algo_phase_error = 1'b0;
@@ -154,6 +157,55 @@ module tb_ctrl_regs;
         for (n = 0; n < 8; n = n + 1) begin
             tx_last_tag[8*n +: 8]    = 8'h40 + n;
             tx_last_status[8*n +: 8] = 8'h20 + n;
+        end
+    end
+
+    // Ethernet side
+    reg          eth_rx_clock_ok = 1'b1;
+    reg  [6:0]   mac_count = 7'd0;
+    reg  [11:0]  engine_count = 12'd0;
+    wire         eth_rx_reset;
+    wire         phy_reset_hold;
+    wire         phy_reset_n = !phy_reset_hold;
+    reg          eth_rx_in_reset = 1'b0;
+
+    // receive domain seen in reset two cycles after the request
+    reg          rx_reset_seen = 1'b0;
+
+    always @(posedge clk_ctrl) begin
+        rx_reset_seen   <= eth_rx_reset || rst_ctrl;
+        eth_rx_in_reset <= rx_reset_seen;
+    end
+
+    // MDIO master, a transaction of 300 cycles
+    wire         mdio_start;
+    wire [31:0]  mdio_command;
+    reg          mdio_busy = 1'b0;
+    reg  [15:0]  mdio_rdata = 16'd0;
+    reg          mdio_rdata_valid = 1'b0;
+    reg  [31:0]  mdio_last_command = 32'd0;
+    integer      mdio_starts = 0;
+    integer      mdio_timer = 0;
+
+    always @(posedge clk_ctrl) begin
+        if (rst_ctrl) begin
+            mdio_busy        <= 1'b0;
+            mdio_rdata       <= 16'd0;
+            mdio_rdata_valid <= 1'b0;
+        end else if (mdio_start) begin
+            mdio_starts       = mdio_starts + 1;
+            mdio_last_command <= mdio_command;
+            mdio_busy         <= 1'b1;
+            mdio_timer        = 0;
+        end else if (mdio_busy) begin
+            mdio_timer = mdio_timer + 1;
+            if (mdio_timer == 300) begin
+                mdio_busy <= 1'b0;
+                if (mdio_last_command[31:30] == 2'b10) begin
+                    mdio_rdata       <= {mdio_last_command[25:16], 6'h2A};
+                    mdio_rdata_valid <= 1'b1;
+                end
+            end
         end
     end
 
@@ -241,8 +293,18 @@ module tb_ctrl_regs;
         .clock_loss            (clock_loss),
         .mac_address           (mac_address),
         .ip_address            (ip_address),
-        .eth_rx_clock_ok       (1'b0),
-        .eth_count             (7'd0),
+        .eth_rx_reset          (eth_rx_reset),
+        .phy_reset_hold        (phy_reset_hold),
+        .eth_rx_clock_ok       (eth_rx_clock_ok),
+        .eth_rx_in_reset       (eth_rx_in_reset),
+        .phy_reset_n           (phy_reset_n),
+        .mdio_start            (mdio_start),
+        .mdio_command          (mdio_command),
+        .mdio_busy             (mdio_busy),
+        .mdio_rdata            (mdio_rdata),
+        .mdio_rdata_valid      (mdio_rdata_valid),
+        .mac_count             (mac_count),
+        .engine_count          (engine_count),
         .clk_event             (clk_event),
         .rst_event             (rst_event),
         .marker_delay          (marker_delay),
@@ -251,8 +313,10 @@ module tb_ctrl_regs;
         .rst_algo              (rst_algo),
         .algo_phase_valid      (1'b1),
         .algo_phase_error      (algo_phase_error),
-        .region_drop           (region_drop),
-        .region_invalid        (region_invalid),
+        .region_count_strobe   (region_count_strobe),
+        .region_count_region   (region_count_region),
+        .region_drop_count     (region_drop_count),
+        .region_invalid_count  (region_invalid_count),
         .region_schedule_error (region_schedule_error),
         .candidate_overflow    (candidate_overflow),
         .wt_wr                 (wt_wr),
@@ -277,6 +341,7 @@ module tb_ctrl_regs;
         .rx_bad_frame          (rx_bad_frame),
         .rx_unlock             (rx_unlock),
         .rx_lock               (rx_lock),
+        .rx_masked             (rx_masked),
         .rx_play_enable        (rx_play_enable),
         .rx_play_last          (rx_play_last),
         .rx_play_active        (rx_play_active),
@@ -453,6 +518,41 @@ module tb_ctrl_regs;
     // ------------------------------------------------------------------------
 
     integer d, k, lane, expected, cycles_known, cycles_served;
+    integer drops_expected [0:15];
+    integer invalid_expected [0:15];
+
+    // control cycles, and the edges of the receive reset
+    integer ctrl_cycle = 0;
+    integer write_cycle = 0;
+    integer rx_reset_rises = 0;
+    integer rx_reset_rise = 0;
+    integer rx_reset_fall = 0;
+
+    always @(posedge clk_ctrl)
+        ctrl_cycle = ctrl_cycle + 1;
+
+    always @(posedge eth_rx_reset) begin
+        rx_reset_rises = rx_reset_rises + 1;
+        rx_reset_rise  = ctrl_cycle;
+    end
+
+    always @(negedge eth_rx_reset)
+        rx_reset_fall = ctrl_cycle;
+
+    // Ethernet counters in address order from 32'h088, and their pulse counts
+    function [31:0] eth_counter_value;
+        input integer index;
+        if (index < 3)
+            eth_counter_value = index + 1;
+        else if (index < 8)
+            eth_counter_value = index - 2;
+        else if (index < 12)
+            eth_counter_value = index - 4;
+        else if (index < 19)
+            eth_counter_value = index - 6;
+        else
+            eth_counter_value = 2;
+    endfunction
     reg [8*64-1:0] label;
 
     initial begin
@@ -563,8 +663,25 @@ module tb_ctrl_regs;
         // six lanes of one domain at once
         pulse_word(2);
         rx_bad_frame[11:6] = 6'h3F;
+        rx_masked[11:6] = 6'h3F;
         pulse_word(2);
         rx_bad_frame[11:6] = 6'h00;
+        rx_masked[11:6] = 6'h00;
+        for (k = 0; k < 3; k = k + 1) begin
+            pulse_word(3);
+            rx_masked[23] = 1'b1;
+            pulse_word(3);
+            rx_masked[23] = 1'b0;
+            repeat (40) pulse_word(3);
+        end
+        // phase errors, the last entry of the bank
+        for (k = 0; k < 3; k = k + 1) begin
+            pulse_word(2);
+            word_phase_error[2] = 1'b1;
+            pulse_word(2);
+            word_phase_error[2] = 1'b0;
+            repeat (40) pulse_word(2);
+        end
         // an output lane every 16 cycles
         for (k = 0; k < 6; k = k + 1) begin
             pulse_word(3);
@@ -573,12 +690,30 @@ module tb_ctrl_regs;
             tx_schedule_error[7] = 1'b0;
             repeat (14) pulse_word(3);
         end
-        // region drops every cycle
-        @(posedge clk_algo); #0.5;
-        region_drop[5] = 1'b1;
-        repeat (200) @(posedge clk_algo);
-        #0.5;
-        region_drop[5] = 1'b0;
+        // region counts at the grade 7 region slot of 22 cycles, one event
+        // with every drop count at its largest
+        for (n = 0; n < 16; n = n + 1) begin
+            drops_expected[n]   = 0;
+            invalid_expected[n] = 0;
+        end
+        for (k = 0; k < 20; k = k + 1) begin
+            @(posedge clk_algo); #0.5;
+            region_count_strobe = 1'b1;
+            region_count_region = k % 4;
+            for (n = 0; n < 4; n = n + 1) begin
+                expected = (k >= 12 && k < 16) ? 63 : (7 * k + 13 * n) % 64;
+                region_drop_count[6*n +: 6] = expected;
+                drops_expected[4 * (k % 4) + n] = drops_expected[4 * (k % 4) + n] + expected;
+                expected = (5 * k + 3 * n + 1) % 64;
+                region_invalid_count[6*n +: 6] = expected;
+                invalid_expected[4 * (k % 4) + n] = invalid_expected[4 * (k % 4) + n] + expected;
+            end
+            @(posedge clk_algo); #0.5;
+            region_count_strobe = 1'b0;
+            region_drop_count    = 24'hFFFFFF;
+            region_invalid_count = 24'hFFFFFF;
+            repeat (20) @(posedge clk_algo);
+        end
         idle(80);
         expect_read("CRC errors", rx_base(16) + 4, 5);
         expect_read("locks", rx_base(17) + 7, 5);
@@ -586,12 +721,27 @@ module tb_ctrl_regs;
         for (lane = 6; lane < 12; lane = lane + 1)
             expect_read("bad frames at once", rx_base(lane) + 5, 1);
         expect_read("schedule errors", tx_base(7) + 4, 6);
-        expect_read("region drops", 32'h0000_1015, 200);
-        expect_read("other region drops", 32'h0000_1014, 0);
+        expect_read("phase errors", 32'h0000_3201, 3);
+        expect_read("phase errors of another domain", 32'h0000_3101, 0);
+        expect_error("phase errors is read-only", 1'b1, 32'h0000_3201, ACCESS);
+        for (lane = 6; lane < 12; lane = lane + 1)
+            expect_read("masked events at once", rx_base(lane) + 32'hA, 1);
+        expect_read("masked events", rx_base(23) + 32'hA, 3);
+        expect_read("masked events of a quiet lane", rx_base(22) + 32'hA, 0);
+        expect_read("bad frames beside masked events", rx_base(23) + 5, 0);
+        expect_error("masked events is read-only", 1'b1, rx_base(23) + 32'hA, ACCESS);
+        expect_error("no masked events on an output lane", 1'b0, tx_base(1) + 32'hA, ADDRESS);
+        expect_error("hole after masked events", 1'b0, rx_base(23) + 32'hB, ADDRESS);
+        for (n = 0; n < 16; n = n + 1) begin
+            expect_read("region drops", 32'h0000_1010 + n, drops_expected[n]);
+            expect_read("region invalidations", 32'h0000_1020 + n, invalid_expected[n]);
+        end
         expect_error("counter is read-only", 1'b1, rx_base(16) + 4, ACCESS);
 
         expect_write("counter clear", 32'h0000_0004, 32'h0000_0100);
         expect_read ("CRC errors cleared", rx_base(16) + 4, 0);
+        expect_read ("masked events cleared", rx_base(23) + 32'hA, 0);
+        expect_read ("phase errors cleared", 32'h0000_3201, 0);
         expect_read ("region drops cleared", 32'h0000_1015, 0);
 
         // ---------------------------------------------------------------- weight port
@@ -726,6 +876,7 @@ module tb_ctrl_regs;
         expect_error("access to a lane in reset", 1'b0, rx_base(13), RESET);
         expect_error("lane memory in reset", 1'b0, rx_base(13) + 32'h400, RESET);
         expect_read ("counters of a lane in reset", rx_base(13) + 4, 0);
+        expect_read ("masked events of a lane in reset", rx_base(13) + 32'hA, 0);
         expect_read ("neighbour lane undisturbed", rx_base(12), {24'd0, 4'd12, 2'd0, 2'd0});
         expect_write("lane reset clear", 32'h0000_0005, 32'h0);
         expect_read ("first cycle after lane reset is served", rx_base(13), {24'd0, 4'd13, 2'd0, 2'd1});
@@ -744,8 +895,114 @@ module tb_ctrl_regs;
         idle(1);
         expect_read ("bridge usable after a domain reset", rx_base(22), domain_value(5));
 
+        // ---------------------------------------------------------------- Ethernet registers
+        expect_read ("MAC high at reset", 32'h0000_0080, 32'h0000_0250);
+        expect_read ("MAC low at reset", 32'h0000_0081, 32'h4600_0010);
+        expect_write("MAC high", 32'h0000_0080, 32'hFFFF_1A2B);
+        expect_write("MAC low", 32'h0000_0081, 32'h3C4D_5E6F);
+        check("MAC address output", mac_address == 48'h1A2B_3C4D_5E6F);
+        expect_read ("MAC high keeps 16 bits", 32'h0000_0080, 32'h0000_1A2B);
+        expect_read ("Ethernet status", 32'h0000_0084, 32'h7);
+        eth_rx_clock_ok = 1'b0;
+        expect_read ("Ethernet status without receive clock", 32'h0000_0084, 32'h6);
+        eth_rx_clock_ok = 1'b1;
+        expect_error("Ethernet status is read-only", 1'b1, 32'h0000_0084, ACCESS);
+        expect_error("UDP port is read-only", 1'b1, 32'h0000_0083, ACCESS);
+        expect_error("hole after MDIO", 1'b0, 32'h0000_0086, ADDRESS);
+        expect_error("hole before the counters", 1'b0, 32'h0000_0087, ADDRESS);
+        expect_error("hole after the counters", 1'b0, 32'h0000_009C, ADDRESS);
+        expect_error("end of the Ethernet block", 1'b0, 32'h0000_00FF, ADDRESS);
+
+        // PHY reset level
+        expect_write("PHY reset set", 32'h0000_0004, 32'h0000_0080);
+        check("PHY reset output", phy_reset_hold);
+        expect_read ("PHY reset reads back", 32'h0000_0004, 32'h0000_0080);
+        expect_read ("Ethernet status shows phy_reset_n low", 32'h0000_0084, 32'h3);
+        expect_write("PHY reset clear", 32'h0000_0004, 32'h0);
+        check("PHY reset output cleared", !phy_reset_hold);
+
+        // receive reset, 1024 cycles after the write for 256
+        access(1'b1, 32'h0000_0004, 32'h0000_0040);
+        write_cycle = ctrl_cycle;
+        check("receive reset write", !got_err);
+        expect_read ("receive reset bit reads 0", 32'h0000_0004, 32'h0);
+        check("receive reset not yet asserted", !eth_rx_reset);
+        wait (eth_rx_reset);
+        idle(4);
+        expect_read ("Ethernet status shows the receive reset", 32'h0000_0084, 32'hF);
+        wait (!eth_rx_reset);
+        idle(4);
+        $display("receive reset from %0d to %0d cycles after its write",
+                 rx_reset_rise - write_cycle, rx_reset_fall - write_cycle);
+        check("receive reset starts 1024 cycles after the write", rx_reset_rise - write_cycle == 1024);
+        check("receive reset lasts 256 cycles", rx_reset_fall - rx_reset_rise == 256);
+        expect_read ("Ethernet status after the receive reset", 32'h0000_0084, 32'h7);
+        expect_read ("receive resets counted", 32'h0000_009B, 1);
+
+        // a second write while the first is pending
+        access(1'b1, 32'h0000_0004, 32'h0000_0040);
+        write_cycle = ctrl_cycle;
+        idle(500);
+        expect_write("receive reset write while pending", 32'h0000_0004, 32'h0000_0040);
+        idle(2000);
+        check("one receive reset for two writes", rx_reset_rises == 2 && rx_reset_rise - write_cycle == 1024);
+        expect_read ("receive resets counted once", 32'h0000_009B, 2);
+
+        // MDIO
+        expect_error("MDIO operation 0 refused", 1'b1, 32'h0000_0085, ACCESS);
+        access(1'b1, 32'h0000_0085, 32'hC043_0000);
+        check("MDIO operation 3 refused", got_err && got_data == ACCESS);
+        check("refused MDIO writes start nothing", mdio_starts == 0);
+        expect_read ("MDIO idle", 32'h0000_0085, 32'h0);
+        expect_write("MDIO write", 32'h0000_0085, 32'h4043_BEEF);
+        idle(1);
+        check("MDIO write started", mdio_starts == 1 && mdio_last_command == 32'h4043_BEEF);
+        expect_read ("MDIO busy", 32'h0000_0085, 32'h8000_0000);
+        access(1'b1, 32'h0000_0085, 32'h8043_0000);
+        check("MDIO write while busy refused", got_err && got_data == BUSY);
+        check("refused MDIO write starts nothing", mdio_starts == 1);
+        idle(300);
+        expect_write("MDIO read", 32'h0000_0085, 32'h8043_0000);
+        idle(310);
+        expect_read ("MDIO read data", 32'h0000_0085, 32'h4000_10EA);
+
+        // Ethernet counters at their highest pulse rates
+        for (k = 0; k < 24; k = k + 1) begin
+            @(posedge clk_ctrl); #1;
+            for (n = 0; n < 7; n = n + 1)
+                mac_count[n] = (k <= n);
+            for (n = 0; n < 12; n = n + 1)
+                engine_count[n] = (k % 2 == 0) && (k / 2 <= n);
+            @(posedge clk_ctrl); #1;
+            mac_count    = 7'd0;
+            engine_count = 12'd0;
+            idle(6);
+        end
+        idle(20);
+        cycles_known  = 1000;
+        cycles_served = 0;
+        for (k = 0; k < 20; k = k + 1) begin
+            expect_read("Ethernet counter", 32'h0000_0088 + k, eth_counter_value(k));
+            if (got_cycles < cycles_known)
+                cycles_known = got_cycles;
+            if (got_cycles > cycles_served)
+                cycles_served = got_cycles;
+        end
+        $display("Ethernet counters read in %0d to %0d cycles", cycles_known, cycles_served);
+        check("Ethernet counters within 4 to 21 cycles", cycles_known >= 4 && cycles_served <= 21);
+        expect_read ("clock losses apart from the MAC counters", 32'h0000_0008, 0);
+        expect_error("Ethernet counter is read-only", 1'b1, 32'h0000_0090, ACCESS);
+        expect_write("counter clear of the Ethernet counters", 32'h0000_0004, 32'h0000_0100);
+        expect_read ("MAC counter cleared", 32'h0000_0093, 0);
+        expect_read ("protocol counter cleared", 32'h0000_009A, 0);
+
         // ---------------------------------------------------------------- control reset
         expect_write("software reset set before control reset", 32'h0000_0004, 32'h20);
+        mac_count[0] = 1'b1;
+        @(posedge clk_ctrl); #1;
+        mac_count[0] = 1'b0;
+        expect_write("PHY reset and receive reset before control reset", 32'h0000_0004, 32'hE0);
+        expected = rx_reset_rises;
         pulse_word(0);
         rx_crc_error[1] = 1'b1;
         pulse_word(0);
@@ -766,6 +1023,11 @@ module tb_ctrl_regs;
         expect_read ("control reset clears the counters", rx_base(1) + 4, 0);
         expect_read ("control reset clears the software resets", 32'h0000_0004, 0);
         expect_read ("scratch back to zero", 32'h0000_0007, 0);
+        check("control reset releases the PHY", !phy_reset_hold);
+        check("control reset restores the MAC address", mac_address == 48'h0250_4600_0010);
+        expect_read ("control reset clears the MAC counters", 32'h0000_0088, 0);
+        idle(1400);
+        check("control reset drops a pending receive reset", rx_reset_rises == expected && !eth_rx_reset);
 
         expect_write("software control reset", 32'h0000_0004, 32'h8000_0000);
         check("control reset waits for the answer", !sw_ctrl_reset);
@@ -784,6 +1046,43 @@ module tb_ctrl_regs;
         idle(20);
         expect_read("clock losses", 32'h0000_0008, 1);
         check("control counter in 4 to 13 cycles", got_cycles >= 4 && got_cycles <= 13);
+
+        // ---------------------------------------------------------------- saturation
+        // Entries are preset through the hierarchy, twice, so that a visit
+        // in flight cannot write the old value back over the first preset.
+        for (k = 0; k < 2; k = k + 1) begin
+            dut.algo_regs.counters.whole.memory[5]  = 32'hFFFF_FFC0;
+            dut.algo_regs.counters.whole.memory[6]  = 32'hFFFF_FFF0;
+            dut.algo_regs.counters.whole.memory[7]  = 32'hFFFF_FFFF;
+            dut.words[3].word_regs.counters.spare.memory[31]  = 32'hFFFF_FFFD;
+            dut.words[3].word_regs.counters.spare.memory[0]   = 32'hFFFF_FFFE;
+            dut.words[3].word_regs.counters.spare.memory_last = 32'hFFFF_FFFE;
+            idle(3);
+        end
+        @(posedge clk_algo); #0.5;
+        region_count_strobe = 1'b1;
+        region_count_region = 2'd1;
+        region_drop_count   = {6'd1, 6'd63, 6'd63, 6'd63};
+        @(posedge clk_algo); #0.5;
+        region_count_strobe = 1'b0;
+        for (k = 0; k < 3; k = k + 1) begin
+            pulse_word(3);
+            tx_schedule_error[7] = 1'b1;
+            rx_crc_error[14]     = 1'b1;
+            word_phase_error[3]  = 1'b1;
+            pulse_word(3);
+            tx_schedule_error[7] = 1'b0;
+            rx_crc_error[14]     = 1'b0;
+            word_phase_error[3]  = 1'b0;
+            repeat (40) pulse_word(3);
+        end
+        idle(20);
+        expect_read ("count reaching the limit exactly", 32'h0000_1015, 32'hFFFF_FFFF);
+        expect_read ("count saturating", 32'h0000_1016, 32'hFFFF_FFFF);
+        expect_read ("full counter stays full", 32'h0000_1017, 32'hFFFF_FFFF);
+        expect_read ("schedule errors saturating", tx_base(7) + 4, 32'hFFFF_FFFF);
+        expect_read ("lane counter saturating", rx_base(14) + 4, 32'hFFFF_FFFF);
+        expect_read ("phase errors saturating", 32'h0000_3301, 32'hFFFF_FFFF);
 
         $display("tb_ctrl_regs: %0d passed, %0d failed", passed, failed);
         if (failed != 0)

@@ -217,15 +217,20 @@ module tb_lane_rx_timed;
                 .cnt_bad_frame   (),
                 .cnt_unlock      (),
                 .cnt_lock        (),
-                .pb_enable       (1'b0),
-                .pb_wr           (1'b0),
-                .pb_addr         (5'd0),
-                .pb_wr_data      (16'd0),
-                .pb_rd_data      (),
+                .cnt_masked      (),
+                .mem_req         (1'b0),
+                .mem_we          (1'b0),
+                .mem_spy         (1'b0),
+                .mem_addr        (9'd0),
+                .mem_wdata       (32'd0),
+                .mem_ack         (),
+                .mem_rdata       (),
+                .play_enable     (1'b0),
+                .play_last       (9'd0),
+                .play_active     (),
                 .spy_arm         (1'b0),
                 .spy_busy        (),
-                .spy_rd_addr     (10'd0),
-                .spy_rd_data     ()
+                .spy_frames      ()
             );
         end
     endgenerate
