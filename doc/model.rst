@@ -143,7 +143,7 @@ Every lane leaves reset in SCAN(0), so every lane is masked for events 0 to
 20 warm-up events of pileup-like content in which every lane sends a good
 frame, and the category's own events start at event 20. A file must hold more
 than 20 events. Each lane keeps one skew, drawn from 0 to 11, for the whole
-file unless the category moves it.
+file unless the category sets or moves it.
 
 5.3 Pileup-Like Events
 ----------------------
@@ -220,6 +220,10 @@ mixed           per event one of pileup (45 %), boundary (15 %), overflow
                 absent lanes, skews outside the window, slips, bit flips,
                 missing vertices and, with ``--swap``, table swaps at N 10 and
                 N 30. The four vertex words differ by one LSB per lane.
+edges           as pileup, with every lane at one skew from event 0 on. The
+                lanes take −8, −6, −4, 11, 13 and 15 in turn, type by type
+                and in a random order within a type, so the model uses the
+                lanes at −8 to 11 and never the others.
 =============== =============================================================
 
 A comment line before an event names its content and every disturbance that
@@ -257,6 +261,7 @@ gen_misaligned.evt       ci-misaligned          misaligned      56
 gen_crcerror.evt         ci-crcerror            crcerror        32
 gen_crcoverflow.evt      ci-crcoverflow         crcoverflow     28
 gen_mixed.evt            ci-mixed               mixed           60
+gen_edges.evt            ci-edges               edges           36
 ======================== ====================== =============== ==========
 
 The directed files below hold the hand-worked cases of the unit tests, each
@@ -287,7 +292,7 @@ directed_alignment.evt   22    lane 3 absent on events 22 to 27, masked
                                from 22, SCAN from 26, LOCK from 42, used at 45
 ======================== ===== ==============================================
 
-The CI set holds 450 events in all, 350 generated and 100 directed. Each
+The CI set holds 486 events in all, 386 generated and 100 directed. Each
 ``.evt`` has its ``.exp``, ``.reg`` and ``.cnt``, produced with the default
 table.
 

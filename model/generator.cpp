@@ -398,7 +398,7 @@ const std::vector<std::string>& categoryNames()
 {
     static const std::vector<std::string> names = {
         "pileup", "boundary", "overflow", "empty", "lostlane", "misaligned",
-        "crcerror", "crcoverflow", "mixed"};
+        "crcerror", "crcoverflow", "mixed", "edges"};
     return names;
 }
 
@@ -419,6 +419,8 @@ struct Generator {
         for (int& skew : baseSkew)
             skew = random.below(kSkewWindow);
         laneOffsets = category == "lostlane" || category == "mixed";
+        if (category == "edges")
+            edgeSkews();
     }
 
     void episode(int lane, int first, int last, EpisodeKind kind, int skew = 0)
@@ -426,11 +428,28 @@ struct Generator {
         episodes.push_back({lane, first, last, kind, skew});
     }
 
+    void edgeSkews();
     void scheduleLostLanes(int start);
     void scheduleMisaligned(int start);
     EventPlan event(int number);
     void mixedDisturbances(int number, EventPlan& plan);
 };
+
+// The skews reach both ends of the receiver window and just beyond them, so
+// that a receiver whose nominal frame start lies 0, 2 or 4 bits after the
+// stream's still sees lanes on both edges. The lanes take them in turn, type
+// by type and in a random order within a type.
+void Generator::edgeSkews()
+{
+    static const int skews[] = {kSearchFirst, kSearchFirst + 2, kSearchFirst + 4,
+                                kSearchLast, kSearchLast + 2, kSearchLast + 4};
+    static const int firstLanes[] = {kTrackLane0, kEmLane0, kHadronLane0, kMuonLane0};
+    static const int laneCounts[] = {kTrackLanes, kClusterLanes, kClusterLanes, kMuonLanes};
+    int next = 0;
+    for (int type = 0; type < kObjectTypes; type++)
+        for (int lane : pickLanes(random, firstLanes[type], laneCounts[type], laneCounts[type]))
+            baseSkew[size_t(lane)] = skews[next++ % 6];
+}
 
 void Generator::scheduleLostLanes(int start)
 {
@@ -515,8 +534,10 @@ EventPlan Generator::event(int number)
 
     if (number < kWarmupEvents) {
         plan.note = number == 0 ? "warm-up, lanes first used at event 20" : "";
+        if (number == 0 && category == "edges")
+            plan.note += ", lanes at skews -8, -6, -4, 11, 13 and 15 for the whole file";
         objects = pileupObjects(random, vertexZ, false);
-    } else if (category == "pileup") {
+    } else if (category == "pileup" || category == "edges") {
         objects = pileupObjects(random, vertexZ, phase % 4 == 3);
         plan.note = phase % 4 == 3 ? "full occupancy" : "pileup";
     } else if (category == "boundary") {

@@ -47,6 +47,7 @@ misaligned  56
 crcerror    32
 crcoverflow 28
 mixed       60 --swap weights_swap.hex
+edges       36
 LIST
 
 # ---------------------------------------------------------------- directed events

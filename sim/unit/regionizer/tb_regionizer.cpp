@@ -12,6 +12,7 @@
 #include <algorithm>
 #include <cstdio>
 #include <cstdlib>
+#include <iterator>
 #include <memory>
 #include <vector>
 
@@ -28,6 +29,14 @@ constexpr int kFifoDepth   = 16;
 constexpr int kResetCycles = 8;
 constexpr int kTrailerSlot = 6;
 constexpr int kDrainEvents = 2;
+constexpr int kEarliestSkew = -8;
+constexpr int kLatestSkew  = 11;
+constexpr int kMuonLane0   = 20;
+constexpr int kCapacity[4] = {kTracks, kClusters, kClusters, kMuons};
+
+enum SkewMode { kSkewZero, kSkewLate, kSkewMixed, kSkewEarly, kSkewEdges };
+
+const char* const kSkewNames[] = {"zero", "late", "mixed", "early", "edges"};
 
 struct Timing {
     int algo_units;
@@ -35,6 +44,16 @@ struct Timing {
     int receiver_cycles;
     int sync_cycles;
     int skew_mode;
+};
+
+// A withheld trailer never reaches the lane FIFO. A late one becomes
+// readable in the cycle its region 0 starts, when the lane's CRC status can
+// no longer be final in time.
+enum TrailerFault { kTrailerOnTime, kTrailerWithheld, kTrailerLate };
+
+struct Fault {
+    int lane = -1;
+    TrailerFault kind = kTrailerOnTime;
 };
 
 struct Entry {
@@ -67,13 +86,19 @@ int ready_time(const Timing& timing, int event, int skew, int end_bit)
 int lane_skew(const Timing& timing, Random& random, int event)
 {
     switch (timing.skew_mode) {
-    case 0:
+    case kSkewZero:
         return 0;
-    case 1:
-        return 11;
+    case kSkewLate:
+        return kLatestSkew;
+    case kSkewEarly:
+        return kEarliestSkew;
+    case kSkewEdges:
+        if (event % 4 == 1)
+            return kEarliestSkew;
+        return random.below(2) ? kEarliestSkew : kLatestSkew;
     default:
         if (event % 4 == 3)
-            return 11;
+            return kLatestSkew;
         return random.below(4) == 0 ? 6 + random.below(6) : random.below(4);
     }
 }
@@ -86,7 +111,8 @@ uint64_t trailer_word(bool used, bool good, int event, int lane)
            | (uint64_t(1) << 18);
 }
 
-void build_lanes(const RegFile& file, const Timing& timing, Random& random, Lane lanes[kLanes])
+void build_lanes(const RegFile& file, const Timing& timing, const Schedule& schedule,
+                 const std::vector<Fault>& faults, Random& random, Lane lanes[kLanes])
 {
     int events = int(file.events.size()) + kDrainEvents;
     for (int event = 0; event < events; ++event) {
@@ -94,23 +120,101 @@ void build_lanes(const RegFile& file, const Timing& timing, Random& random, Lane
         for (int lane = 0; lane < kLanes; ++lane) {
             int skew = lane_skew(timing, random, event);
             LaneLine entry;
+            TrailerFault fault = kTrailerOnTime;
             if (drain) {
                 entry.used = true;
                 entry.good = true;
             } else {
                 entry = file.events[event].lane[lane];
+                if (faults[event].lane == lane)
+                    fault = faults[event].kind;
             }
             for (int slot = 0; slot <= kSlots; ++slot) {
                 bool trailer = slot == kSlots;
+                if (trailer && fault == kTrailerWithheld)
+                    continue;
                 int end_bit = trailer ? 432 : 96 + 64 * slot;
                 int write = ceil_div(ready_time(timing, event, skew, end_bit), timing.algo_units);
+                int ready = write + timing.sync_cycles;
+                if (trailer && fault == kTrailerLate) {
+                    ready = event * schedule.period + schedule.region_start[0];
+                    write = ready - timing.sync_cycles;
+                }
                 uint64_t word = trailer ? trailer_word(entry.used, entry.good, event, lane)
                                         : entry.word[slot];
                 lanes[lane].entries.push_back({event, trailer, trailer ? kTrailerSlot : slot, word,
-                                               write, write + timing.sync_cycles});
+                                               write, ready});
             }
         }
     }
+}
+
+// ---------------------------------------------------------------- trailer faults
+// Events 3 and 5 of every six lose the trailer of one used lane with a good
+// frame, withheld and late in turn, on a lane with objects where one has
+// them. Muon lanes are left out, because their vertex word would move the
+// event vertex.
+std::vector<Fault> choose_faults(const RegFile& file, uint64_t seed)
+{
+    std::vector<Fault> faults(file.events.size());
+    Random random(seed + 0x5EED);
+    for (std::size_t event = 0; event < faults.size(); ++event) {
+        TrailerFault kind = event % 6 == 3 ? kTrailerWithheld
+                          : event % 6 == 5 ? kTrailerLate : kTrailerOnTime;
+        if (kind == kTrailerOnTime)
+            continue;
+
+        std::vector<int> with_objects, without;
+        for (int lane = 0; lane < kMuonLane0; ++lane) {
+            const LaneLine& entry = file.events[event].lane[lane];
+            if (!entry.used || !entry.good)
+                continue;
+            bool objects = false;
+            for (uint64_t word : entry.word)
+                for (int region = 0; region < kRegions; ++region)
+                    objects = objects || (valid_of(word) && in_region(region, word));
+            (objects ? with_objects : without).push_back(lane);
+        }
+        const std::vector<int>& pool = with_objects.empty() ? without : with_objects;
+        if (!pool.empty())
+            faults[event] = {pool[std::size_t(random.below(int(pool.size())))], kind};
+    }
+    return faults;
+}
+
+// The event with the lane masked, as if its frame were bad: its objects
+// keep their positions in capacity order and are not live.
+EventBlock masked_event(const EventBlock& event, int lane, RegionCounts counts[kRegions])
+{
+    EventBlock result = event;
+    result.lane[lane].good = false;
+    int kind = object_kind_of_lane(lane);
+    int lane_low = kind == 0 ? 0 : kind == 1 ? 12 : 16;
+    int lane_count = kind == 0 ? 12 : 4;
+    for (int region = 0; region < kRegions; ++region) {
+        int filled = 0;
+        for (int slot = 0; slot < kSlots; ++slot)
+            for (int other = lane_low; other < lane_low + lane_count; ++other) {
+                const LaneLine& entry = event.lane[other];
+                uint64_t word = entry.word[slot];
+                if (!entry.used || !valid_of(word) || !in_region(region, word))
+                    continue;
+                int position = filled++;
+                if (other != lane || position >= kCapacity[kind])
+                    continue;
+                RegionBlock& block = result.region[region];
+                bool& live = kind == 0 ? block.track[position].live
+                           : kind == 1 ? block.em[position].live : block.hadron[position].live;
+                if (live)
+                    ++counts[region].invalidated[kind];
+                live = false;
+                if (kind == 0) {
+                    block.track[position].primary = false;
+                    block.track[position].type = 0;
+                }
+            }
+    }
+    return result;
 }
 
 // ---------------------------------------------------------------- region capture
@@ -194,8 +298,12 @@ void check_member(Tally& tally, const Capture& capture, const char* name, int in
         tally.check_word(capture.event, capture.region, field + ".word", expected.word, word);
 }
 
+// An event that lost a trailer either goes out invalid or masks the lane.
+// Nothing of an invalid event reaches the output, so its contents are not
+// compared. The trailer of the faulty lane is not waited for.
 void check_region(Tally& tally, const EventBlock& event, const Capture& capture,
-                  const std::vector<int>& trailer_pops, bool check_dead)
+                  const std::vector<int>& trailer_pops, bool check_dead, bool expect_valid,
+                  int lost_lane)
 {
     const RegionBlock& block = event.region[capture.region];
     int number = capture.event;
@@ -206,8 +314,27 @@ void check_region(Tally& tally, const EventBlock& event, const Capture& capture,
                                       + " cycles off");
     tally.check(capture.region_port == region, number, region, "rg_region", std::to_string(region),
                 std::to_string(capture.region_port));
-    tally.check(capture.event_valid, number, region, "rg_event_valid", "1", "0");
+    tally.check(capture.event_valid == expect_valid, number, region, "rg_event_valid",
+                std::to_string(expect_valid), std::to_string(capture.event_valid));
     tally.check_word(number, region, "rg_tag", uint64_t(number) & 0xFF, capture.tag, 2);
+    tally.check(capture.strobes == kTracks && capture.order, number, region,
+                "rg_trk_strobe/index", "indices 0 to 21 on 22 cycles from rg_start",
+                std::to_string(capture.strobes) + " strobes" + (capture.order ? "" : ", out of order"));
+    tally.check(capture.held_flags, number, region, "held flags",
+                "rg_event_valid, rg_tag, rg_lane_mask, rg_overflow stable for 22 cycles", "changed");
+
+    // Entries leave a lane in order, so a popped trailer means the lane's
+    // six objects were popped before it.
+    int late_lanes = 0;
+    for (int lane = 0; lane < kLanes; ++lane)
+        if (lane != lost_lane && (trailer_pops[lane] < 0 || trailer_pops[lane] >= capture.start))
+            ++late_lanes;
+    tally.check(late_lanes == 0, number, region, "inputs before start",
+                "objects and trailers of 24 lanes popped before rg_start",
+                std::to_string(late_lanes) + " lanes not complete");
+    if (!expect_valid)
+        return;
+
     tally.check_word(number, region, "rg_lane_mask", expected_lane_mask(event), capture.lane_mask, 6);
     tally.check_word(number, region, "rg_overflow", expected_overflow(event), capture.overflow, 1);
     tally.check(capture.vertex_valid == block.vertex_valid, number, region, "rg_vtx_valid",
@@ -227,9 +354,6 @@ void check_region(Tally& tally, const EventBlock& event, const Capture& capture,
                      (capture.muon_live >> index) & 1, capture.muon[index], check_dead);
 
     // track stream
-    tally.check(capture.strobes == kTracks && capture.order, number, region,
-                "rg_trk_strobe/index", "indices 0 to 21 on 22 cycles from rg_start",
-                std::to_string(capture.strobes) + " strobes" + (capture.order ? "" : ", out of order"));
     for (int index = 0; index < kTracks; ++index) {
         const TrackLine& expected = block.track[index];
         std::string field = "rg_trk[" + std::to_string(index) + "]";
@@ -244,22 +368,10 @@ void check_region(Tally& tally, const EventBlock& event, const Capture& capture,
     }
 
     // holding
-    tally.check(capture.held_flags, number, region, "held flags",
-                "rg_event_valid, rg_tag, rg_lane_mask, rg_overflow stable for 22 cycles", "changed");
     tally.check(capture.held_members, number, region, "held members",
                 "rg_em, rg_had, rg_mu and live bits stable for 22 cycles", "changed");
     tally.check(capture.held_vertex, number, region, "held vertex",
                 "rg_vtx_valid, rg_vtx_z stable for 22 cycles", "changed");
-
-    // Entries leave a lane in order, so a popped trailer means the lane's
-    // six objects were popped before it.
-    int late_lanes = 0;
-    for (int lane = 0; lane < kLanes; ++lane)
-        if (trailer_pops[lane] < 0 || trailer_pops[lane] >= capture.start)
-            ++late_lanes;
-    tally.check(late_lanes == 0, number, region, "inputs before start",
-                "objects and trailers of 24 lanes popped before rg_start",
-                std::to_string(late_lanes) + " lanes not complete");
 }
 
 // ---------------------------------------------------------------- one file
@@ -274,7 +386,7 @@ struct Settings {
 void run_file(const RegFile& file, const Settings& settings, const Schedule& schedule,
               Tally& tally, int& worst_margin)
 {
-    tally.note_file(file.path);
+    tally.note_file(file.path + " (skew " + kSkewNames[settings.timing.skew_mode] + ")");
     for (const EventBlock& event : file.events) {
         std::string fault = consistency_fault(event);
         tally.check(fault.empty(), event.number, -1, "vector file", "lane lines agree with the region blocks",
@@ -331,9 +443,32 @@ void run_file(const RegFile& file, const Settings& settings, const Schedule& sch
 
     Random random(settings.seed);
     Lane lanes[kLanes];
-    build_lanes(file, settings.timing, random, lanes);
-
     int events = int(file.events.size());
+    std::vector<Fault> faults(file.events.size());
+    if (settings.timing.skew_mode == kSkewEdges)
+        faults = choose_faults(file, settings.seed);
+    build_lanes(file, settings.timing, schedule, faults, random, lanes);
+
+    // expectations of an event that lost a trailer and masks the lane
+    std::vector<EventBlock> expected_events = file.events;
+    std::vector<std::vector<RegionCounts>> expected_counts = counts;
+    int withheld = 0, late = 0;
+    for (int event = 0; event < events; ++event) {
+        if (faults[event].lane < 0)
+            continue;
+        (faults[event].kind == kTrailerWithheld ? withheld : late)++;
+        RegionCounts added[kRegions];
+        expected_events[event] = masked_event(file.events[event], faults[event].lane, added);
+        std::string fault = consistency_fault(expected_events[event]);
+        tally.check(fault.empty(), event, -1, "masked lane",
+                    "lane " + std::to_string(faults[event].lane) + " masked by the lane-line rules",
+                    fault);
+        if (event < int(expected_counts.size()))
+            for (int region = 0; region < kRegions; ++region)
+                for (int kind = 0; kind < 4; ++kind)
+                    expected_counts[event][region].invalidated[kind] += added[region].invalidated[kind];
+    }
+    std::vector<int> outcome(events, -1);   // 0 invalid, 1 lane masked
     int base = kResetCycles + 4;
     std::vector<std::vector<int>> trailer_pops(events + kDrainEvents, std::vector<int>(kLanes, -1));
     std::vector<std::vector<bool>> captured(events, std::vector<bool>(kRegions, false));
@@ -342,7 +477,8 @@ void run_file(const RegFile& file, const Settings& settings, const Schedule& sch
     Capture capture;
     int closed_event = -1;
     int closed_region = 0;
-    int schedule_errors = 0;
+    std::vector<int> schedule_errors(events, 0);
+    int stray_errors = 0;
     std::vector<std::vector<int>> count_strobes(events, std::vector<int>(kRegions, 0));
     int window_end = 0;
     int pop_faults = 0;
@@ -443,6 +579,8 @@ void run_file(const RegFile& file, const Settings& settings, const Schedule& sch
             }
             if (capture.open)
                 captured[best_event][best_region] = true;
+            if (capture.open && faults[best_event].lane >= 0 && outcome[best_event] < 0)
+                outcome[best_event] = capture.event_valid ? 1 : 0;
         }
 
         // track stream
@@ -463,12 +601,15 @@ void run_file(const RegFile& file, const Settings& settings, const Schedule& sch
                 capture.order = false;
             }
             if (step == kTracks - 1) {
-                check_region(tally, file.events[capture.event], capture,
-                             trailer_pops[capture.event], settings.check_dead);
+                const Fault& fault = faults[capture.event];
+                check_region(tally, expected_events[capture.event], capture,
+                             trailer_pops[capture.event], settings.check_dead,
+                             fault.lane < 0 || outcome[capture.event] == 1, fault.lane);
                 int margin = capture.start;
                 if (capture.region == 0) {
-                    for (int pop : trailer_pops[capture.event])
-                        margin = std::min(margin, capture.start - pop);
+                    for (int lane = 0; lane < kLanes; ++lane)
+                        if (lane != fault.lane)
+                            margin = std::min(margin, capture.start - trailer_pops[capture.event][lane]);
                     worst_margin = std::min(worst_margin, margin);
                 }
                 capture.open = false;
@@ -481,18 +622,28 @@ void run_file(const RegFile& file, const Settings& settings, const Schedule& sch
                             "strobe outside a region window at cycle " + std::to_string(relative));
         }
 
+        // A schedule error belongs to the event whose region 0 is the next
+        // to start, up to four cycles after that start.
+        if (relative >= 0 && top->rg_schedule_error) {
+            int owner = (relative - schedule.region_start[0] - 5 + 100 * schedule.period)
+                            / schedule.period - 99;
+            if (owner >= 0 && owner < events)
+                ++schedule_errors[owner];
+            else
+                ++stray_errors;
+        }
+
         // counter increments of the region just streamed
-        if (relative >= 0 && top->rg_schedule_error)
-            ++schedule_errors;
         if (relative >= 0 && top->rg_count_strobe && closed_event >= 0
             && closed_event < int(counts.size())) {
-            const RegionCounts& expected = counts[closed_event][closed_region];
+            const RegionCounts& expected = expected_counts[closed_event][closed_region];
             ++count_strobes[closed_event][closed_region];
             tally.check(top->rg_count_region == closed_region, closed_event, closed_region,
                         "rg_count_region", std::to_string(closed_region),
                         std::to_string(top->rg_count_region));
             static const char* kKinds[4] = {"track", "EM", "hadron", "muon"};
-            for (int kind = 0; kind < 4; ++kind) {
+            bool invalid = faults[closed_event].lane >= 0 && outcome[closed_event] == 0;
+            for (int kind = 0; kind < 4 && !invalid; ++kind) {
                 tally.check_word(closed_event, closed_region,
                                  std::string("rg_drop_count ") + kKinds[kind],
                                  uint64_t(expected.dropped[kind]),
@@ -529,8 +680,27 @@ void run_file(const RegFile& file, const Settings& settings, const Schedule& sch
                 tally.check(count_strobes[event][region] == 1, event, region, "rg_count_strobe",
                             "1 after the last track", std::to_string(count_strobes[event][region]));
         }
-    tally.check(schedule_errors == 0, -1, -1, "rg_schedule_error", "never asserted",
-                "asserted in " + std::to_string(schedule_errors) + " cycles");
+    for (int event = 0; event < events; ++event) {
+        const Fault& fault = faults[event];
+        if (fault.lane >= 0)
+            tally.check(schedule_errors[event] > 0, event, -1, "rg_schedule_error",
+                        std::string("asserted for the ")
+                            + (fault.kind == kTrailerWithheld ? "withheld" : "late")
+                            + " trailer of lane " + std::to_string(fault.lane),
+                        "never");
+        else
+            tally.check(schedule_errors[event] == 0, event, -1, "rg_schedule_error",
+                        "never asserted", "asserted in " + std::to_string(schedule_errors[event])
+                                              + " cycles");
+    }
+    tally.check(stray_errors == 0, -1, -1, "rg_schedule_error", "never asserted outside an event",
+                "asserted in " + std::to_string(stray_errors) + " cycles");
+    if (withheld + late > 0) {
+        int invalid = int(std::count(outcome.begin(), outcome.end(), 0));
+        int masked = int(std::count(outcome.begin(), outcome.end(), 1));
+        std::printf("%s: %d trailers withheld and %d late, %d events went invalid and %d masked "
+                    "the lane\n", file.path.c_str(), withheld, late, invalid, masked);
+    }
 
     top->final();
 #if VM_TRACE
@@ -558,8 +728,19 @@ int main(int argc, char** argv)
     settings.timing.word_offset = int(options.number("word-offset", 12));
     settings.timing.receiver_cycles = int(options.number("receiver-cycles", 2));
     settings.timing.sync_cycles = int(options.number("sync-cycles", 2));
-    std::string skew = options.value("skew", "mixed");
-    settings.timing.skew_mode = skew == "zero" ? 0 : skew == "late" ? 1 : 2;
+
+    // Without --skew every file runs twice, with mixed skews and then at the
+    // window edges with lost trailers.
+    std::vector<int> modes = {kSkewMixed, kSkewEdges};
+    if (options.has("skew")) {
+        std::string skew = options.value("skew", "");
+        auto found = std::find(std::begin(kSkewNames), std::end(kSkewNames), skew);
+        if (found == std::end(kSkewNames)) {
+            tally.fault(-1, -1, "command line", "unknown --skew " + skew);
+            return tally.finish();
+        }
+        modes = {int(found - std::begin(kSkewNames))};
+    }
     settings.check_dead = options.number("check-dead", 0) != 0;
     settings.seed = uint64_t(options.number("seed", 1));
     settings.initial_state = initial_state(options);
@@ -569,8 +750,11 @@ int main(int argc, char** argv)
     load_files(options, files, tally);
 
     int worst_margin = 1 << 30;
-    for (const RegFile& file : files)
-        run_file(file, settings, schedule, tally, worst_margin);
+    for (int mode : modes)
+        for (const RegFile& file : files) {
+            settings.timing.skew_mode = mode;
+            run_file(file, settings, schedule, tally, worst_margin);
+        }
     tally.note_file("");
 
     std::printf("grade %d, %d files, worst trailer-to-region-0 margin %d cycles\n", schedule.grade,

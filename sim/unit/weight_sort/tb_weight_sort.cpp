@@ -197,25 +197,31 @@ void run_file(const RegFile& file, const Settings& settings, const Schedule& sch
         swap.from_file = true;
         swaps.push_back(swap);
     }
-    // The bench's swap goes to the first event from --swap-event on that
-    // best exercises it: photon 0 or 1 in its region 0, whose lookups meet
-    // the bank change, and neutrals in regions 2 and 3 of the event before
-    // for the held-write probe.
-    if (bench_swap && swaps.empty()) {
+    // The bench's swap goes to an event from --swap-event on whose event
+    // before has a region 3 that the swap table would rank differently, so
+    // that a lookup of that region in the new bank changes an output. Among
+    // those it takes the first that best exercises the swap: region 0 ranked
+    // differently by the two tables, and photon 0 or 1 in that region, whose
+    // lookups meet the bank change.
+    const WeightTable& old_table = settings.initial.loaded ? settings.initial : settings.model_table;
+    if (bench_swap && swaps.empty() && old_table.loaded) {
+        auto differs = [&](const RegionBlock& block) {
+            uint64_t pre[kSources], old_rank[kRanks], new_rank[kRanks];
+            rank_with_table(block, old_table, pre, old_rank);
+            rank_with_table(block, settings.swap, pre, new_rank);
+            return !std::equal(old_rank, old_rank + kRanks, new_rank);
+        };
         Swap swap;
-        swap.event = settings.swap_event;
+        swap.event = -1;
         int best = -1;
         for (int event = std::max(1, settings.swap_event); event < events; ++event) {
-            const EventBlock& before = file.events[event - 1];
-            bool probe = false;
-            for (int region = 2; region < kRegions; ++region)
-                for (int index = 0; index < kNeutrals; ++index)
-                    probe = probe || before.region[region].neutral_pt[index] != 0;
+            if (!differs(file.events[event - 1].region[3]))
+                continue;
             const RegionBlock& first = file.events[event].region[0];
             bool meet = false;
             for (int index = 0; index < 2; ++index)
                 meet = meet || (first.neutral_pt[index] != 0 && in_core(0, first.em[index].word));
-            int score = (meet ? 2 : 0) + (probe ? 1 : 0);
+            int score = (differs(first) ? 2 : 0) + (meet ? 1 : 0);
             if (score > best) {
                 best = score;
                 swap.event = event;
@@ -223,8 +229,16 @@ void run_file(const RegFile& file, const Settings& settings, const Schedule& sch
             if (score == 3)
                 break;
         }
-        swap.table = &settings.swap;
-        swaps.push_back(swap);
+        if (swap.event < 0) {
+            tally.fault(-1, -1, "swap", "no event from " + std::to_string(settings.swap_event)
+                                            + " on follows a region 3 that the swap table ranks "
+                                              "differently, the bench's swap was not run");
+        } else {
+            swap.table = &settings.swap;
+            swaps.push_back(swap);
+        }
+    } else if (bench_swap && swaps.empty()) {
+        tally.fault(-1, -1, "swap", "the bench's swap needs --table or --model-table");
     }
     for (std::size_t index = 0; index < swaps.size(); ++index) {
         if (swaps[index].event < 1 || swaps[index].event >= events
