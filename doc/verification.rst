@@ -14,21 +14,26 @@ a Verilator model with a C++ harness. The RTL runs with the project's own
 primitive models of ``sim/prims/``, so the PLLs, the edge clock gates, the
 dividers and the gearboxes are part of the simulation.
 
-The harness generates the machine clock, the event marker, the control clock
-and the Ethernet receive clock. It puts every input lane on its pin bit by
-bit, as the specification's bit stream of a lane (section 4.6) places the
-frames of an event file. It reads the eight output lanes at their pins, finds
-the frames, and compares each one word for word with the model's expected
-output of its event. It measures the latency of every event and the event
-period. Through the register bus it starts the run, loads weight tables,
-applies resets and reads the counters.
+The harness generates the machine clock, the event marker and the control
+clock. It puts every input lane on its pin bit by bit, as the
+specification's bit stream of a lane (section 4.6) places the frames of an
+event file. It reads the eight output lanes at their pins, finds the frames,
+and compares each one word for word with the model's expected output of its
+event. It measures the latency of every event and the event period.
+
+A bench host sits on the RGMII and MDIO pins in place of the PHY and the
+control computer. It starts the run, loads weight tables, applies resets and
+reads the counters through the register protocol over UDP (interface section
+4), and it checks every frame the board sends against interface section 2.3.
+The bus master port inside the image is watched but never driven.
 
 The harness links the model library, ``build/model/libpf.a``. It reads event
 files and weight tables with it and recomputes the expected frames wherever
 the design sees the lanes from another start than the expected file assumes
-(section 1.3), or a scenario of section 1.8 restarts receivers, restarts the
-tag or swaps tables. At load, the library must reproduce the run's expected
-file and counter file exactly, or the run fails before it starts.
+(section 1.3), or a scenario of sections 1.9 and 1.10 restarts receivers,
+restarts the tag, swaps tables or plays lanes from their memories. At load,
+the library must reproduce the run's expected file and counter file exactly,
+or the run fails before it starts.
 
 1.2 Time Base
 -------------
@@ -48,15 +53,18 @@ VCO half period, 480 MHz     1000     PLL model
 VCO half period, 600 MHz     800      PLL model, grade 7
 word and algorithm, 120 MHz  8000     PLL model
 algorithm, 100 MHz           9600     PLL model, grade 7
-control and RGMII receive    7680     harness, own offset and phase
+control                      7680     harness, 37 ppm fast
+RGMII receive clock          7680     bench host, ±100 ppm from control
 ============================ ======== ==============================
 
 The machine clock can wander in period by a given amplitude in ppm, as a sine
 over 2000 machine cycles. Every clock the PLLs make follows it, and the lanes,
 which are mesochronous with it, follow it too. The control clock runs 37 ppm
-fast and the Ethernet receive clock 53 ppm slow, each from its own start
-phase, so neither keeps a phase to the machine clock. CI runs use a wander
-of 1000 ppm.
+fast from its own start phase, so it keeps no phase to the machine clock. The
+host's clock, rgmii_rxc, runs 100 ppm fast or slow against the control clock
+and wanders in phase by 300 ps, as a sine over 37 µs or as a random walk in
+steps of up to 37 ps every 2 µs. CI runs use a machine clock wander of
+1000 ppm.
 
 1.3 Input Lanes
 ---------------
@@ -107,6 +115,11 @@ read over the register bus late in the run, must equal this receiver's.
 LANE_OFFSET is read as a five-bit two's complement value, because the window
 reaches −8.
 
+Which start-up a run gets depends on its seed, so the CI case
+``gen_edges`` places its lanes at skews −8, −6, −4, 11, 13 and 15. At each of
+the three start-ups some of them lock at offsets −8 and 11, the ends of the
+window, and some lie just outside it and are never used.
+
 1.4 Output Lanes
 ----------------
 
@@ -116,9 +129,15 @@ word and has a correct CRC. From then on it takes every 432 bits that start
 with the sync word as a frame, whatever its CRC, and searches again when a
 sync field is missing. A window with a correct CRC off this grid means that
 the transmitter restarted its framing. The frame it cut is then dropped and
-the grid moves. Until the first marker the transmitters frame on their own,
-so a restart before event 0's output is expected, and a later one fails a
-plain run. A frame that a stopped machine clock cut short is dropped.
+the grid moves. A frame that a stopped machine clock cut short is dropped.
+
+A transmitter sends no frame until its phase counter loads (specification
+section 4.7). The first frame of every lane must therefore start one event
+period ahead of event 0's frame, at the offset of the compared frames below,
+and be idle. No frame may start before it, and the framing may not restart
+from then on, except where a scenario of 1.9 resets the word domain or stops
+the machine clock. The level of the line before the first frame is not
+checked.
 
 Frames are back to back, so each frame falls in the event period of exactly
 one event. Event n owns the frame that starts within half a frame of
@@ -129,52 +148,149 @@ earlier periods must be idle. Every frame compared against the model must
 start at one and the same offset from its event's nominal frame start in the
 design.
 
-1.5 Register Bus
-----------------
+1.5 Ethernet Host
+-----------------
 
-The harness drives the bus master port of ``ctrl_regs`` (interface section
-3.1) on the falling edges of the control clock. ``sim/top/tb_top.vlt``
-makes the four inputs forceable and the three outputs readable, and the
-harness finds the instance through VPI, so the top level needs no extra
-ports.
+The host drives rgmii_rxc, rgmii_rx_ctl and rgmii_rxd as a PHY in
+internal-delay mode does. Its data change half-way between two edges of its
+own clock, the rising edge carrying bits 3:0 with RX_DV and the falling edge
+bits 7:4 with RX_DV xor RX_ER. A frame is sent with seven preamble bytes, the
+start byte and its FCS, at least 12 idle byte times after the frame before
+it. A test may send fewer preamble bytes, no start byte, RX_ER in one byte,
+a wrong FCS, or a frame of any length.
 
-A run starts with reads of STATUS until the PLLs are locked, the machine
-clock is present, no domain is held and every bridge is ready. Markers then
-start on the fourth machine cycle after the answer, and their first is event
-0 of the file, tag 8'h00.
+The host takes rgmii_tx_ctl and rgmii_txd 2 ns after every rgmii_txc edge,
+where edge-aligned data are stable. Every frame the board sends must pass
+the checks below, or the run fails.
 
-A ``swap`` line of an event file is carried out over the bus. The table is
-written into the idle bank, entry by entry, only where it differs from what
-that bank holds, and the swap request is sent half an event after the swap
-event's nominal frame start. The request then lands after region 0 of the
-event before and ahead of region 0 of the swap event. The markers wait for
-the first table load. Each later load starts when the previous request has
-been answered, and a request answered after its event's region 0 fails the
-run. A swap whose table the active bank already holds changes no output and
-is not sent. A table write takes about 120 ns over the bus, so a table that
-differs in n entries needs n · 120 ns between two swaps.
+=================================== =============================================
+Check                               Pass condition
+=================================== =============================================
+preamble                            seven 8'h55 and the start byte 8'hD5
+TX_ER                               never set, and TX_CTL low outside frames
+length                              64 to 1518 bytes with the FCS
+FCS                                 correct
+gap                                 at least 12 byte times after the frame before
+addresses                           to the requester's MAC, IP address and port,
+                                    from the board's MAC and IP address as they
+                                    stood before the request
+layout                              every field of interface section 2.3.2, the
+                                    padding zero
+purpose                             the answer to an ARP, echo or register
+                                    request the host sent and still awaits
+=================================== =============================================
 
-1.6 Checks
+An ARP reply must name the board's MAC and IP address and the requester's. An
+echo reply must carry the request's identifier, sequence number and data.
+A reply to a register request must have the reply layout of interface section
+4.1. The board may send nothing unasked. A frame that a control reset cuts
+off is allowed only while the reset is being tested.
+
+While phy_reset_n is low, the host sends nothing and takes nothing from the
+transmit pins, as a PHY in reset passes nothing. phy_reset_n must rise
+between PHY_RESET_CYCLES and PHY_RESET_CYCLES + 64 control cycles after
+configuration. The build sets PHY_RESET_CYCLES to 512 (4 µs) in place of the
+10 ms of the board.
+
+A clause 22 PHY at address 1 answers on mdc and mdio. It samples mdio on the
+rising edge of mdc, drives the turnaround and data bits of a read from the
+falling edges, and keeps 32 registers that a PHY reset restores. It fails
+the run when the master drives mdio during the turnaround or data of a read,
+when both drive it, or when a frame has a preamble shorter than 32 bits or a
+wrong start or turnaround. It records every transaction with its mdc period,
+which must be 50 control cycles. The build gives the top level separate
+mdio input, output and enable pins (``--pins-inout-enables``), and the host
+resolves them with the pull-up.
+
+1.6 Register Access
+-------------------
+
+The host follows the rules of interface section 4.2. It has one request
+outstanding, gives each new request the identifier LAST + 1, discards a reply
+with another identifier, and answers an out-of-sequence reply with a status
+request and a new identifier. It starts at identifier 2^32 − 2, so the
+identifiers wrap during the start-up of every run. It resends a request after
+150 µs plus 0.5 µs per word without a reply, in place of the 10 ms of the
+interface, because the bench knows how long a request can take, two echo
+replies of the largest size ahead of it included. A resend, an
+out-of-sequence or malformed answer, or a request left without a reply fails
+the run, except in the tests that cause them.
+
+The scenarios of section 1.9 and the harness queue single register
+accesses. The host puts the ready ones at the head of the queue into one
+request, up to 368 words each way and 255 operations, and merges consecutive
+words of one direction into one operation. Such a request goes out ahead of
+the requests that an Ethernet scenario builds itself. An access that must
+reach the bus at a given time starts a new request of at most 24 words, and
+the request frame is then sent so that its first access lands there. The
+engine reads a whole request before its first access, so the host fits a
+straight line through the times from the end of earlier request frames to
+their first access, against their length. An access that is expected to fail
+closes its request, and the accesses behind an unexpected failure go out
+again in a new one. A short request takes about three events from its frame
+to its reply.
+
+``sim/top/tb_top.vlt`` makes the bus master port of ``ctrl_regs``
+(interface section 3.1) and the control domain reset readable through VPI.
+The harness watches cb_req and cb_ack on every falling control clock edge
+and hands each access, with its bit times, to the request in flight. The
+accesses of an executed request must be exactly the words that its reply
+lists, in order, with its addresses and write data. A request answered from
+the stored reply, out of sequence or as malformed must make no access. The
+times of the accesses stand in for the bus times of the scenarios, so a
+reset is taken to start at the acknowledge of its write, as the windows of
+section 1.9 assume.
+
+The host counts what every frame it sends must do to the Ethernet counters
+of interface section 5.4, following the checks of section 2.3.1 in their
+order, and keeps a low and a high figure where a reset may lose a frame. At
+the end of every run, and after most steps of the Ethernet scenarios, it
+reads the twenty counters in one request and compares them. The reading
+request may or may not count itself in RX_FRAMES and REQUESTS.
+
+A run starts with an ARP request for the board's IP address and reads of
+STATUS until the PLLs are locked, the machine clock is present, no domain is
+held and every bridge is ready. STATUS must
+then show the Ethernet receive clock. Markers start on the fourth machine
+cycle after the answer, and their first is event 0 of the file, tag 8'h00.
+
+A ``swap`` line of an event file is carried out over Ethernet. The table is
+written into the idle bank only where it differs from what that bank holds,
+and the swap request is timed to reach the bus half an event after the swap
+event's nominal frame start. It then lands after region 0 of the event
+before and ahead of region 0 of the swap event. The markers wait for the
+first table load. Each later load starts when the previous request has been
+answered, and a swap answered after its event's region 0 fails the run. A
+swap whose table the active bank already holds changes no output and is not
+sent. A scattered table write takes about 200 ns over Ethernet, so a table
+that differs in n entries needs about n · 200 ns between two swaps.
+
+1.7 Checks
 ----------
 
 A run fails on any of the checks below, and also when it compared no frame or
-when a bus access failed.
+when a register access failed.
 
 ========================================= =======================================
 Check                                     Pass condition
 ========================================= =======================================
 output frames of events 0 to N − 1        every lane, word for word as the model,
-                                          or as allowed in 1.8
+                                          or as allowed in 1.9 and 1.10
 frames ahead of event 0's output          idle
+first frame of every output lane          one event period ahead of event 0's
+                                          frame, none earlier
 frame position                            one offset for every compared frame
-output framing                            no sync field lost and no restart once
-                                          event 0's output has begun, except
-                                          after a word or clock-loss reset
+output framing                            no sync field lost and no restart,
+                                          except after a word or clock-loss
+                                          reset
 design nominal frame start                one of the start-up positions of 1.3,
                                           moving only when its domain restarts
-LANE_STATE and LANE_OFFSET of every lane  as the model's receiver, read near the
-                                          end of every run of more than 34
-                                          events but control_reset
+LANE_STATE and LANE_OFFSET of every lane  as the model's receiver, read from 24
+                                          events before the end, and not before
+                                          event 10, of every run of more than 34
+                                          events but control_reset, and from
+                                          event 12 in the Ethernet scenarios
+                                          but eth_playback, from event 100
 latency of every matched event            below 2800 ns
 assertions in the RTL (``$error``)        none, counted without ending the run
 REGION_SCHEDULE_ERRORS                    0
@@ -182,6 +298,12 @@ SCHEDULE_ERRORS of every output lane      0
 ALGO_PHASE_ERRORS, WORD_PHASE_ERRORS      0
 DROPS, INVALIDATED, CANDIDATE_OVERFLOWS   totals of the model, plain runs
 weight swap requests                      answered before their event's region 0
+frames from the board                     the checks of 1.5
+bus accesses of a request                 the words its reply lists, none for a
+                                          stored or refused reply
+Ethernet counters at the end              the host's count
+phy_reset_n                               high PHY_RESET_CYCLES control cycles
+                                          after configuration
 ========================================= =======================================
 
 The schedule error counters stand for the two timing assertions of the
@@ -192,7 +314,7 @@ tag or status, slot k or CRC), with the expected and the received value. A
 run ends with ``N passed, M failed``, where N + M is the number of frames
 compared, and a line PASS or FAIL.
 
-1.7 Latency and Event Period
+1.8 Latency and Event Period
 ----------------------------
 
 The latency of an event runs from the start of the first frame bit of its
@@ -204,27 +326,26 @@ consecutive frames on every output lane, reported as mean, minimum and
 maximum. With the machine clock wandering, a period follows the machine
 clock.
 
-1.8 Scenarios
+1.9 Scenarios
 -------------
 
 The model has no resets, so the bench decides from the specification's rules
 (sections 8.3 and 9) what each event must look like. Each scenario runs on a
-72-event pileup file. Unless listed otherwise, the reset is set by a bus
-write half an event into event 26 and cleared the same way in event 28, when
-every lane has been aligned for several events. The scenarios are listed
-below.
+72-event pileup file. Unless listed otherwise, the reset is set by a write
+that reaches the bus half an event into event 26 and cleared the same way in
+event 28, when every lane has been aligned for several events. A read of a
+register behind the reset follows each of the two writes in the same
+request, so that it meets the reset at once and the release while it
+crosses. The scenarios are listed below.
 
 ======================== ========================================= =========================
-Scenario                 Action                                    Bus checks
+Scenario                 Action                                    Register checks
 ======================== ========================================= =========================
-control_reset            CONTROL bit 31, the control domain resets requests refused while in
-                         4096 cycles later                         reset, the first one taken
-                                                                   after it is served through
-                                                                   the event bridge, SCRATCH
-                                                                   reads 0
-event_reset              CONTROL bit 0                             an access during the reset
-                                                                   answers RESET, the first
-                                                                   one after the release is
+control_reset            CONTROL bit 31, the control domain resets section 1.10
+                         4096 cycles later
+event_reset              CONTROL bit 0                             the read behind the reset
+                                                                   answers RESET, the one
+                                                                   behind the release is
                                                                    served
 algorithm_reset          CONTROL bit 1                             as above
 algorithm_reset_midframe CONTROL bit 1, 300 ns into the output     as above
@@ -339,22 +460,129 @@ is still high when the toggle monitor reports the loss, and the algorithm
 clock kept running until then.
 
 The weight_swap_race scenario loads table B into the idle bank 1 before the
-markers start. Half an event into event 28 it requests a swap, reads
-ALGO_STATUS, which must show the swap busy, and writes table C into bank 0
-at once. Bank 0 becomes the idle bank with the swap, but region 3 of event
-27 still reads it, so the bus must hold the writes until the swap is no
-longer busy. When the last write is answered, a second swap brings table C
-in for the next event that can still take it. Tables B and C differ from
-the default in every entry that a neutral of events 27 and later looks up,
-and nowhere else. The expected frames use the default table up to event 27,
-table B from event 28 and table C from the second swap event. The run also
-fails when the first write was asked for after region 3 of event 27 started
-or answered before it, when either swap request fell outside the two
-region 0 starts around it, or when table C would not change event 27 or
-table B event 28, because the scenario would then show nothing.
+markers start. 150 bits after the nominal frame start of event 28 its swap
+request reaches the bus, followed in the same request by a read of
+ALGO_STATUS, which must show the swap busy, and the first writes of table C
+into bank 0. Bank 0 becomes the idle bank with the swap, but region 3 of
+event 27 still reads it, so the bus must hold the writes until the swap is
+no longer busy. When the last write is answered, a second swap brings table
+C in for the next event that can still take it. Tables B and C differ from
+the default in every entry that a neutral of events 27 to 30 looks up, and
+nowhere else. Entries that event 27 reads after its region 0 are written
+first and the rest in index order, so that neighbours share an operation.
+The expected frames use the default table up to event 27, table B from
+event 28 and table C from the second swap event. The run also fails when
+the first write was asked for after region 3 of event 27 started or answered
+before it, when either swap request fell outside the two region 0 starts
+around it, or when table C would not change event 27 or table B event 28,
+because the scenario would then show nothing.
 
-1.9 Modes and Make Targets
---------------------------
+1.10 Ethernet Scenarios
+-----------------------
+
+The scenarios below test the Ethernet port and the register protocol. They
+run in mid-traffic on a 240-event pileup file, as do control_reset and
+weight_swap_race, whose register traffic takes longer over Ethernet than the
+72 events of the other scenarios, and every event must still match the
+model. Each scenario is a
+sequence of steps, and a step starts when the host has nothing left in
+flight. Most steps end with a read of the Ethernet counters against the
+host's count.
+
+=============== ======================================================================
+Scenario        Steps and checks
+=============== ======================================================================
+eth_arp_ping    ARP requests from two stations, an ARP request for another address
+                and an ARP reply, which are dropped, echo requests of 56, 0, 31 and
+                1472 bytes, and ARP and echo requests back to back at the minimum
+                gap, each answered
+eth_registers   a multi-operation request with write and read-back of SCRATCH and
+                the identity, port, address and ETH_STATUS registers, a 256-word
+                block write and read-back of a playback memory, a request that stops
+                at an ADDRESS failure, a write to a read-only register, twelve kinds of
+                malformed request, changes of the IP and MAC address with frames to
+                the old ones, MDIO write, BUSY and read against the PHY, MDIO
+                operation 11, PHY_RESET, and a counter clear read in the same
+                request
+eth_identifiers a request, two copies of it with the same identifier, four
+                identifiers out of sequence, a status request, a reply the host
+                drops and gets again on its resend, a host that lost count, and a
+                malformed request that must not move LAST
+eth_bad_frames  one frame each with a wrong FCS, RX_ER, no start byte, 63 bytes,
+                1519 bytes, another MAC address, broadcast, another EtherType, a
+                wrong IP checksum, version, header length, total length, fragment
+                flag or offset, another IP address, IP protocol 6, a wrong ICMP
+                checksum, ICMP type 13, a wrong UDP length and another port, each
+                followed by a counter read; then one preamble byte, the largest
+                frame and padding after the IP packet, which pass, and three frames
+                of the largest size behind a long request, of which the third finds
+                no room in the FIFO
+eth_rx_reset    two receive resets, described below
+control_reset   one control reset, described below
+eth_weights     the table of ``tests/cases/weights_swap.hex`` written into the idle
+                bank from event 2, where it differs from the default, then swapped
+eth_spy         a capture of 32 frames on input lanes 0, 13, 8 and 22, one per word
+                domain, BUSY for the memory and a second arm, and the 2048 words
+                read back
+eth_playback    four events of every input lane's own stream in its playback
+                memory, and replay in all 24 lanes
+=============== ======================================================================
+
+In eth_identifiers the board's stored reply must come back word for word,
+and the requests it answers from that reply, refuses or finds malformed
+make no bus access, which the watched bus shows. The dropped reply and the
+one the resend gets must be equal. In eth_registers the reply to an address
+write must still come from the old address, and a frame to the old address
+afterwards is counted as an address drop. The PHY must see exactly one write
+and one read, and the BUSY writes none.
+
+eth_rx_reset writes ETH_RX_RESET twice. The first reset is met by a request
+of 256 playback memory reads timed to run across it, an echo request that
+arrived whole and waits in the FIFO, and one that is arriving. The request
+must run on and return its words, and neither echo request may be answered
+or counted, except the first in RX_FRAMES. Before the second reset the port
+is idle. A request whose first preamble byte arrives 4 receive clock cycles
+after the reset's end, counted from the acknowledge of the CONTROL write as
+1280 control cycles plus 2 for where the count starts, must be served and
+read ETH_RX_RESETS as 2.
+
+control_reset writes SCRATCH and a new IP address, then CONTROL bit 31 at
+the bus half an event into event 26. The control reset comes 4096 control
+cycles later, within −4 and +8 cycles. A request of an EVENT_TAG read, a
+SCRATCH read and 256 playback memory reads is timed to be executing then,
+and an echo request of 1000 bytes to be arriving. The harness takes the end
+of the control reset from ``clock_reset.control_rst`` and has the host send
+the cut request again so that its first preamble byte arrives 4 receive
+clock cycles later. The board, which has lost LAST, must execute it: the
+event bridge holds the read and serves it, SCRATCH reads 0, and the playback
+memory keeps its words. Neither the cut request nor the echo request may be
+answered. An echo request to the changed IP address is then dropped, one to
+the reset address is answered, a status request shows the resent request as
+LAST, and every counter starts again from 0. A request refused with RESET at
+the bus port while the control domain is in reset cannot be seen over
+Ethernet, because the protocol engine is in reset with it.
+
+In eth_weights every event from the swap on must match the model with the
+new table, the swap must reach the bus between the two region 0 starts
+around it, and the table must change at least one later frame. In eth_spy
+every frame in the spy memory must equal the frame on the pins as the lane
+assembles it at the model receiver's offset, with the receiver's good, used
+and offset fields and the event tag, for 32 consecutive events from the
+first frame start after the arming write, or the one after it. In
+eth_playback the replay is enabled in twelve timed requests of two
+lanes, each inside one event, so that every lane's first played frame is
+known. From there each lane sees its loop, and the expected frames come from
+the model's receivers run on that, as in section 1.3. The played loops must
+change at least one output frame, and a write to a playback memory in use
+must answer BUSY.
+
+The counters of the regionizer are read over Ethernet at the end of every
+plain run and compared with the totals of the model's counter file, as
+section 1.7 lists. gen_mixed has lanes that fail their CRC, lanes that are
+lost and regions that overflow, so it covers the case for those counters.
+
+1.11 Modes and Make Targets
+---------------------------
 
 ``sim/top/tb.mk`` is included by the top-level Makefile. Its targets are
 listed below. Every target builds the model tools first, and the scenario and
@@ -364,8 +592,8 @@ build folder.
 ============== ====================== =================================================
 Target         Build                  Runs
 ============== ====================== =================================================
-tb-short       build/tb_top           every ``tests/cases/*.evt`` and the nine
-                                      scenarios, one process each, in parallel
+tb-short       build/tb_top           every ``tests/cases/*.evt`` and the scenarios
+                                      of 1.9 and 1.10, one process each, in parallel
 tb-short-g7    build/tb_top_g7        the same on grade 7 (``PF_GRADE7``)
 tb-full        build/tb_top           10,000 back-to-back mixed events, seed
                                       ``tb-full-mixed``, with the table swaps
@@ -377,7 +605,9 @@ The short targets print one line per run, PASS, FAIL or MISS, and keep each
 run's log in the build folder's ``logs``. They end with the number of runs
 and the frames compared, the worst and mean latency and the range of the
 event period over all runs, a line that names the listed misses, and
-``N passed, M failed`` over the runs. TB_JOBS sets the number of runs at
+``N passed, M failed`` over the runs. The host clock runs 100 ppm fast in
+every other run and 100 ppm slow in the rest, with a sine wander in two of
+every four runs and a random walk in the others. TB_JOBS sets the number of runs at
 once (4), TB_DRIFT the machine clock wander (1000 ppm), TB_RUNS a
 comma-separated choice of runs and TB_FULL_EVENTS the length of the
 full-length set. The full-length targets leave their log in
@@ -403,14 +633,15 @@ does a line that names no run of the set. A failure goes on the list only
 when it is understood and cannot be fixed in the bench.
 
 The stand-in under ``sim/top/standin/`` is not the design. It holds the
-project's clocking, receivers and register block, and takes its candidate
-slots and overflow flags back from the harness, while it makes the tag, the
-idle flag, the lane mask and the CRC itself. It lets the harness be checked
-on its own: lane alignment against the model, framing, the register bus and
-the reset rules. It has no algorithm domain or weight unit of its own, so
-algorithm_reset_midframe and weight_swap_race are not run on it.
+project's clocking, receivers, Ethernet MAC, protocol engine and register
+block, and takes its candidate slots and overflow flags back from the
+harness, while it makes the tag, the idle flag, the lane mask and the CRC
+itself. It lets the harness be checked on its own: lane alignment against
+the model, framing, the Ethernet host and the reset rules. It has no algorithm domain or weight unit of its own, so
+algorithm_reset_midframe, weight_swap_race and eth_weights are not run on
+it.
 
-1.10 Running by Hand
+1.12 Running by Hand
 --------------------
 
 The binary runs one file, or one scenario on a file, and takes the options
@@ -423,14 +654,18 @@ Option                  Meaning
                         ``FILE.cnt`` beside it
 ``--exp FILE``          other expected output
 ``--table FILE``        initial weight table, ``tables/weights_default.hex``
-``--scenario NAME``     one scenario of section 1.8
+``--scenario NAME``     one scenario of sections 1.9 and 1.10
 ``--drift PPM``         machine clock wander
-``--seed N``            control and Ethernet clock phases, Verilator random reset
+``--seed N``            control and host clock phases, Verilator random reset
+``--rgmii-ppm PPM``     host clock against the control clock, 100
+``--rgmii-wander PS``   host clock phase wander, 300
+``--rgmii-walk``        random-walk wander in place of the sine
 ``--frame-offset N``    marker edge to the stream's nominal frame start in bits,
                         28 by default (section 1.3)
 ``--max-latency NS``    latency limit, 2800
 ``--trace FILE``        VCD waveform, in a build made with ``TB_TRACE=1``
-``--verbose``           every bus access, the start-up and framing restarts
+``--verbose``           every bus access and request, the start-up and framing
+                        restarts
 ``--short``             CI set and scenarios, with ``--cases``, ``--scenario-file``,
                         ``--logs``, ``--jobs``, ``--known-misses`` and
                         ``--only A,B``
@@ -440,7 +675,7 @@ For example, ``build/tb_top/tb_top --drift 1000 tests/cases/gen_lostlane.evt``
 runs one CI case. The binary must run from the repository root, where the
 RTL finds its table files.
 
-1.11 Limits
+1.13 Limits
 -----------
 
 The primitive models run without their timed options, so the input delay
@@ -449,8 +684,17 @@ wander of the machine clock's period, which moves every clock derived from
 it together with the lanes. It does not move the lanes against the sampling
 clock. Sampling errors are covered by the receiver's own timed bench.
 
-The reset windows of section 1.8 come from the schedule, not from the RTL,
+The reset windows of section 1.9 come from the schedule, not from the RTL,
 and the 80-bit guard makes the events next to a reset boundary events. The
 start-up positions of section 1.3 come from the simulator's ordering of an
 edge that meets the marker toggle. A position outside them fails the run,
 and the bench's frame offset must then be chosen again.
+
+The host's RGMII data change exactly half-way between its clock edges and
+are taken 2 ns after the board's, so no setup or hold margin of the pins is
+tested. Those are budgeted in the pin and clock plan. The watched bus port
+and ``clock_reset.control_rst`` are read through VPI for times and counts
+only, and every value the checks use comes back in a reply. The first
+request after a receive reset is timed from the documented 1024 + 256
+cycles, which the bench cannot see, so a count that is off by more than two
+cycles shows as a request lost at the first receive cycle.

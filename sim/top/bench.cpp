@@ -249,7 +249,7 @@ static CounterTotals totalsOf(const std::vector<pf::EventResult>& results)
 
 // The receivers read the stream from the design's nominal frame start, which
 // lies `shift` bits after the stream's own.
-static std::vector<uint8_t> shiftedStream(const std::vector<uint8_t>& stream, int shift)
+std::vector<uint8_t> shiftedStream(const std::vector<uint8_t>& stream, int shift)
 {
     std::vector<uint8_t> result(stream.size(), 0);
     for (size_t position = 0; position < stream.size(); position++) {
@@ -279,6 +279,21 @@ std::vector<pf::EventResult> Bench::runModel(const ModelPlan& modelPlan, bool sh
             if (entry.lane == lane)
                 restart = &entry;
 
+        // A lane that plays its memory sees the loop from the design's frame
+        // start of its first event, and the pins before it.
+        const LaneSplice* splice = nullptr;
+        for (const LaneSplice& entry : modelPlan.splices)
+            if (entry.lane == lane)
+                splice = &entry;
+        std::vector<uint8_t> spliced;
+        if (splice && !splice->loop.empty()) {
+            int shift = shifted ? shiftOf(bankOfLane(lane), splice->from) : 0;
+            spliced = shiftedStream(stream, shift);
+            size_t begin = size_t(kEventBits * splice->from);
+            for (size_t position = begin; position < spliced.size(); position++)
+                spliced[position] = splice->loop[(position - begin) % splice->loop.size()];
+        }
+
         pf::LaneReceiver receiver;
         for (int event = 0; event < count; event++) {
             pf::LaneView& view = lanes[size_t(event)][size_t(lane)];
@@ -288,6 +303,10 @@ std::vector<pf::EventResult> Bench::runModel(const ModelPlan& modelPlan, bool sh
             }
             if (restart && event == restart->restartAt)
                 receiver = pf::LaneReceiver();
+            if (!spliced.empty() && event + 1 >= splice->from) {
+                view = receiver.step(spliced, event);
+                continue;
+            }
             int bits = shifted ? shiftOf(bankOfLane(lane), event) : 0;
             view = receiver.step(streamFor(bits), event);
         }
@@ -396,13 +415,10 @@ static vpiHandle signalOf(const char* definition, const char* name)
     return signalAt(vpi_get_str(vpiFullName, module), name);
 }
 
-enum BusSignal { kReqForce, kReqValue, kWeForce, kWeValue, kAddrForce, kAddrValue,
-                 kDataForce, kDataValue, kAck, kErr, kRdata, kBusSignals };
+enum BusSignal { kReq, kWe, kAddr, kWdata, kAck, kErr, kRdata, kBusSignals };
 
 static const char* const kBusNames[kBusSignals] = {
-    "cb_req__VforceEn", "cb_req__VforceVal", "cb_we__VforceEn", "cb_we__VforceVal",
-    "cb_addr__VforceEn", "cb_addr__VforceVal", "cb_wdata__VforceEn", "cb_wdata__VforceVal",
-    "cb_ack", "cb_err", "cb_rdata"};
+    "cb_req", "cb_we", "cb_addr", "cb_wdata", "cb_ack", "cb_err", "cb_rdata"};
 
 bool Bench::findSignals(std::string& error)
 {
@@ -415,6 +431,11 @@ bool Bench::findSignals(std::string& error)
                     " is not visible through VPI, see tb_top.vlt";
             return false;
         }
+    }
+    controlReset_ = signalOf("clock_reset", "control_rst");
+    if (!controlReset_) {
+        error = "clock_reset.control_rst is not visible through VPI, see tb_top.vlt";
+        return false;
     }
 
     wordClock_ = signalOf("clock_reset", "word_clk");
@@ -447,25 +468,7 @@ bool Bench::findSignals(std::string& error)
                     " receivers found)";
             return false;
         }
-
-    // the four bus inputs stay forced for the whole run
-    s_vpi_value value;
-    value.format = vpiIntVal;
-    value.value.integer = -1;
-    for (int signal : {kReqForce, kWeForce, kAddrForce, kDataForce})
-        vpi_put_value(vpiHandle(busHandles_[size_t(signal)]), &value, nullptr, vpiNoDelay);
-    value.value.integer = 0;
-    for (int signal : {kReqValue, kWeValue, kAddrValue, kDataValue})
-        vpi_put_value(vpiHandle(busHandles_[size_t(signal)]), &value, nullptr, vpiNoDelay);
     return true;
-}
-
-static void putInt(void* handle, uint32_t data)
-{
-    s_vpi_value value;
-    value.format = vpiIntVal;
-    value.value.integer = int32_t(data);
-    vpi_put_value(vpiHandle(handle), &value, nullptr, vpiNoDelay);
 }
 
 static uint32_t getInt(void* handle)
@@ -501,87 +504,237 @@ void Bench::enqueue(BusOp op)
     busQueue_.push_back(std::move(op));
 }
 
-// Runs on the falling edge of the control clock. The block samples the
-// request on the rising edge and answers on a later rising edge.
-void Bench::busStep()
+// ============================================================================
+// Register bus over Ethernet
+// ============================================================================
+
+Tick Bench::timeOfBit(int64_t bit) const
 {
-    switch (busState_) {
-    case BusState::Idle:
-        if (busQueue_.empty() || bitNow_ < busQueue_.front().notBeforeBit)
-            return;
-        if (busQueue_.front().swapEvent >= 0 &&
-            (!started() || bitNow_ < eventStartBit(busQueue_.front().swapEvent) + kEventBits / 2))
-            return;
-        busOp_ = std::move(busQueue_.front());
-        busQueue_.pop_front();
-        busResult_ = BusResult();
-        busResult_.requestBit = bitNow_;
-        putInt(busHandles_[kWeValue], busOp_.write);
-        putInt(busHandles_[kAddrValue], busOp_.address);
-        putInt(busHandles_[kDataValue], busOp_.data);
-        putInt(busHandles_[kReqValue], 1);
-        busState_ = BusState::Request;
+    if (cycleStart_.empty())
+        return Tick(bit) * (kMachinePeriod / kBitsPerCycle);
+    int64_t last = int64_t(cycleStart_.size()) - 1;
+    if (bit / kBitsPerCycle <= last && bit >= 0)
+        return edgeTime(bit);
+    return cycleStart_.back() + (bit - last * kBitsPerCycle) * cyclePeriod_.back() / kBitsPerCycle;
+}
+
+int64_t Bench::bitAt(Tick time) const
+{
+    if (cycleStart_.empty() || time < cycleStart_.front())
+        return 0;
+    auto after = std::upper_bound(cycleStart_.begin(), cycleStart_.end(), time);
+    int64_t cycle = int64_t(after - cycleStart_.begin()) - 1;
+    Tick period = cyclePeriod_[size_t(cycle)];
+    return cycle * kBitsPerCycle + (time - cycleStart_[size_t(cycle)]) * kBitsPerCycle / period;
+}
+
+// The master port is watched on the falling control edge, where its
+// registered strobes are stable. Each access is handed to the host, which
+// owns the request in flight.
+void Bench::watchBus()
+{
+    uint32_t reset = getInt(controlReset_) & 1;
+    if (reset != lastControlReset_) {
+        Tick edge = now_ - Tick(controlHalf_);
+        if (reset) {
+            controlResetStart_ = edge;
+            busPending_ = false;
+        } else {
+            controlResetEnd_ = edge;
+        }
+        if (config_.verbose)
+            note(std::string("control reset ") + (reset ? "asserted" : "released") + " at bit " +
+                 std::to_string(bitNow_));
+    }
+    lastControlReset_ = reset;
+    if (reset)
         return;
 
-    case BusState::Request:
-        if (getInt(busHandles_[kAck])) {
-            uint32_t code = getInt(busHandles_[kRdata]);
-            // While the control domain is in reset every request is answered
-            // at once. A retried access keeps asking until one is taken.
-            if (busOp_.untilAccepted && getInt(busHandles_[kErr]) && code == reg::kCodeReset) {
-                busResult_.refusals++;
-                busResult_.requestBit = bitNow_;
-                if (busOp_.retryAddress) {
-                    busOp_.address = busOp_.retryAddress;
-                    putInt(busHandles_[kAddrValue], busOp_.address);
-                }
-                return;
-            }
+    if (getInt(busHandles_[kAck]) & 1) {
+        if (!busPending_) {
+            fail("cb_ack at bit " + std::to_string(bitNow_) + " without an access");
         } else {
-            putInt(busHandles_[kReqValue], 0);
-            busState_ = BusState::Wait;
-            busWait_ = 0;
-            return;
+            busPending_ = false;
+            busAccess_.error = (getInt(busHandles_[kErr]) & 1) != 0;
+            busAccess_.answer = getInt(busHandles_[kRdata]);
+            busAccess_.endBit = bitNow_;
+            busAccess_.end = now_;
+            accesses.push_back(busAccess_);
+            if (config_.verbose)
+                std::printf("bus %s %s %s %s (bits %lld to %lld)\n",
+                            busAccess_.write ? "write" : "read", hex(busAccess_.address, 8).c_str(),
+                            busAccess_.error ? "error" : "ok", hex(busAccess_.answer, 8).c_str(),
+                            (long long)busAccess_.startBit, (long long)busAccess_.endBit);
+            host_->access(busAccess_);
         }
-        putInt(busHandles_[kReqValue], 0);
-        break;
+    }
+    if (getInt(busHandles_[kReq]) & 1) {
+        if (busPending_)
+            fail("cb_req at bit " + std::to_string(bitNow_) + " while an access is outstanding");
+        busPending_ = true;
+        busAccess_ = eth::Access();
+        busAccess_.write = (getInt(busHandles_[kWe]) & 1) != 0;
+        busAccess_.address = getInt(busHandles_[kAddr]);
+        busAccess_.data = getInt(busHandles_[kWdata]);
+        busAccess_.startBit = bitNow_;
+        busAccess_.start = now_;
+    }
+}
 
-    case BusState::Wait:
-        if (!getInt(busHandles_[kAck])) {
-            busWait_++;
-            if (busOp_.abandonCycles && busResult_.refusals == 0 &&
-                busWait_ > busOp_.abandonCycles) {
-                busResult_.abandoned = true;
-                busResult_.answerBit = bitNow_;
-                busState_ = BusState::Idle;
-                if (busOp_.done)
-                    busOp_.done(busResult_);
-                return;
-            }
-            if (busWait_ > 20000) {
-                fail("register bus: no answer to " + busOp_.label + " at " +
-                     hex(busOp_.address, 8));
-                busState_ = BusState::Idle;
-            }
+// Runs on the falling edge of the control clock.
+void Bench::busStep()
+{
+    watchBus();
+
+    // The PHY passes nothing while it is held in reset.
+    bool link = top_->phy_reset_n & 1;
+    if (link && phyResetCycles < 0)
+        phyResetCycles = controlEdges_ / 2;
+    linkUp_ = link;
+    if (!linkUp_)
+        return;
+    submitBatch();
+    host_->service(now_);
+}
+
+// A timed request is handed to the host this far ahead of its access, and
+// holds few words, so that its frame and the engine's reading of it fit in.
+constexpr int64_t kTimedLead = 2500;
+constexpr int kTimedWords = 24;
+
+// Ready operations at the head of the queue go out in one request. An
+// operation with a time of its own starts a request, and one that ends a
+// batch closes it. Consecutive words in one direction become one operation.
+// The request goes ahead of the scenario's own, which may keep the host busy
+// for many events.
+void Bench::submitBatch()
+{
+    if (busQueue_.empty() || !host_->exchangeIdle() || batchPending_ || batchesHeld_)
+        return;
+    BusOp& head = busQueue_.front();
+    if (bitNow_ < head.notBeforeBit)
+        return;
+    int64_t accessAt = head.accessAtBit;
+    if (head.swapEvent >= 0) {
+        if (!started() || !shiftKnown_[0])
             return;
+        accessAt = eventStartBit(head.swapEvent) + kEventBits / 2;
+    }
+    if (accessAt >= 0 && bitNow_ < accessAt - kTimedLead)
+        return;
+
+    struct Piece {
+        size_t operation;
+        int offset;
+        int word;
+    };
+    auto batch = std::make_shared<std::vector<BusOp>>();
+    std::vector<Piece> pieces;
+    std::vector<eth::Operation> operations;
+    int requestWords = 2;
+    int replyWords = 2;
+    int words = 0;
+    while (!busQueue_.empty()) {
+        BusOp& op = busQueue_.front();
+        if (!batch->empty()) {
+            const BusOp& before = batch->back();
+            if (before.endsBatch || op.accessAtBit >= 0 || op.swapEvent >= 0 ||
+                op.notBeforeBit > bitNow_)
+                break;
         }
-        break;
+        bool merge = !operations.empty() && operations.back().write == op.write &&
+                     operations.back().address + uint32_t(operations.back().count) == op.address &&
+                     operations.back().count < eth::kMaximumCount;
+        int addRequest = merge ? (op.write ? 1 : 0) : (op.write ? 3 : 2);
+        int addReply = merge ? (op.write ? 0 : 1) : (op.write ? 1 : 2);
+        int limit = accessAt >= 0 ? kTimedWords : eth::kMaximumWords;
+        if (requestWords + addRequest > limit || replyWords + addReply > eth::kMaximumWords ||
+            (!merge && int(operations.size()) >= eth::kMaximumOps))
+            break;
+        requestWords += addRequest;
+        replyWords += addReply;
+        if (merge) {
+            operations.back().count++;
+        } else {
+            eth::Operation operation;
+            operation.write = op.write;
+            operation.address = op.address;
+            operation.count = 1;
+            operations.push_back(operation);
+        }
+        if (op.write)
+            operations.back().data.push_back(op.data);
+        pieces.push_back({operations.size() - 1, operations.back().count - 1, words++});
+        batch->push_back(std::move(op));
+        busQueue_.pop_front();
     }
 
-    busResult_.error = getInt(busHandles_[kErr]) != 0;
-    busResult_.value = getInt(busHandles_[kRdata]);
-    busResult_.answerBit = bitNow_;
-    busState_ = BusState::Idle;
-    if (config_.verbose)
-        std::printf("bus %s %s %s -> %s %s (bits %lld to %lld%s)\n",
-                    busOp_.write ? "write" : "read", hex(busOp_.address, 8).c_str(),
-                    busOp_.label.c_str(), busResult_.error ? "error" : "ok",
-                    hex(busResult_.value, 8).c_str(), (long long)busResult_.requestBit,
-                    (long long)busResult_.answerBit,
-                    busResult_.refusals ? (", " + std::to_string(busResult_.refusals) +
-                                           " refusals").c_str() : "");
-    if (busOp_.done)
-        busOp_.done(busResult_);
+    eth::RequestSpec spec;
+    spec.operations = std::move(operations);
+    spec.accessAtBit = accessAt;
+    spec.label = batch->front().label +
+                 (batch->size() > 1 ? " and " + std::to_string(batch->size() - 1) + " more"
+                                    : std::string());
+    batchPending_ = true;
+    host_->request(std::move(spec), [this, batch, pieces](const eth::Exchange& exchange) {
+        batchPending_ = false;
+        const eth::Reply& reply = exchange.reply;
+        bool executed = exchange.answered && reply.type == 8 && reply.result == 0;
+        std::vector<BusResult> results(batch->size());
+        std::vector<int> state(batch->size(), 0);   // 0 not run, 1 done, 2 failed
+        for (size_t index = 0; index < batch->size(); index++) {
+            const Piece& piece = pieces[index];
+            BusResult& result = results[index];
+            result.identifier = exchange.identifier;
+            result.requestBit = result.answerBit = bitAt(reply.first);
+            if (!executed) {
+                result.error = true;
+                result.value = eth::kCodeTimeout;
+                state[index] = 2;
+                continue;
+            }
+            if (piece.operation >= reply.results.size())
+                continue;
+            const eth::OperationResult& answer = reply.results[piece.operation];
+            if (answer.done > piece.offset) {
+                state[index] = 1;
+                if ((*batch)[index].write == false && size_t(piece.offset) < answer.data.size())
+                    result.value = answer.data[size_t(piece.offset)];
+            } else if (answer.done == piece.offset && answer.code != 0) {
+                state[index] = 2;
+                result.error = true;
+                result.value = uint32_t(answer.code);
+            } else {
+                continue;
+            }
+            if (size_t(piece.word) < exchange.accesses.size()) {
+                result.requestBit = exchange.accesses[size_t(piece.word)].startBit;
+                result.answerBit = exchange.accesses[size_t(piece.word)].endBit;
+            }
+        }
+        if (!executed)
+            fail("register request " + std::to_string(exchange.identifier) + " (" +
+                 exchange.spec.label + ") " + (exchange.answered ? "was refused" : "got no reply"));
+
+        // operations behind a failed one go out again, ahead of the rest
+        for (size_t index = batch->size(); index-- > 0;)
+            if (state[index] == 0)
+                busQueue_.push_front((*batch)[index]);
+        for (size_t index = 0; index < batch->size(); index++) {
+            if (state[index] == 0)
+                continue;
+            const BusOp& op = (*batch)[index];
+            if (config_.verbose)
+                std::printf("bus %s %s %s -> %s %s (bits %lld to %lld, request %u)\n",
+                            op.write ? "write" : "read", hex(op.address, 8).c_str(),
+                            op.label.c_str(), results[index].error ? "error" : "ok",
+                            hex(results[index].value, 8).c_str(),
+                            (long long)results[index].requestBit,
+                            (long long)results[index].answerBit, exchange.identifier);
+            if (op.done)
+                op.done(results[index]);
+        }
+    }, true);
 }
 
 // ============================================================================
@@ -667,7 +820,8 @@ void Bench::bitInstant(int slot)
         markerBase_ = cycle_ + 4;
         streamBase_ = markerBase_ * kBitsPerCycle + config_.frameOffsetBits;
         if (events() > 34 && (!scenario_ || scenario_->readsLanes()))
-            laneReadEvent_ = std::max(events() - 14, 20);
+            laneReadEvent_ = scenario_ ? scenario_->laneReadEvent(events())
+                                       : std::max(events() - 24, 10);
     }
 
     // The reads queue up only when due, so they hold no other access back.
@@ -1047,11 +1201,14 @@ void Bench::finishChecks()
         counter(reg::kWordDomain + uint32_t(bank) * 0x100 + 1,
                 "word domain " + std::to_string(bank) + " phase error counter");
 
-    BusOp last;
-    last.address = reg::kId;
-    last.label = "identity";
-    last.done = [this](const BusResult&) { finished_ = true; };
-    enqueue(std::move(last));
+    // every Ethernet counter against the host's own count, and then the end
+    host_->checkCounters("at the end of the run", [this]() {
+        BusOp last;
+        last.address = reg::kId;
+        last.label = "identity";
+        last.done = [this](const BusResult&) { finished_ = true; };
+        enqueue(std::move(last));
+    });
 }
 
 // ============================================================================
@@ -1071,7 +1228,8 @@ void Bench::rebuildExpectations()
     for (const std::vector<Shift>& list : shifts_)
         for (const Shift& entry : list)
             shifted = shifted || entry.bits != 0;
-    if (!shifted && plan.restarts.empty() && plan.tagRestart < 0 && plan.swaps.empty()) {
+    if (!shifted && plan.restarts.empty() && plan.tagRestart < 0 && plan.swaps.empty() &&
+        plan.splices.empty()) {
         expectedFrames = fileExpected_;
         otherFrames = fileExpected_;
         runModel(plan, false, &views_);
@@ -1130,11 +1288,8 @@ RunSummary Bench::run()
     // independent clocks: own offset from nominal and own start phase
     uint64_t mix = config_.seed * 0x9E3779B97F4A7C15ull;
     controlOrigin_ = Tick((mix >> 20) % kControlPeriod) + 1;
-    rgmiiOrigin_ = Tick((mix >> 40) % kControlPeriod) + 1;
     controlHalf_ = kControlPeriod / 2.0 / (1.0 + config_.controlPpm * 1e-6);
-    rgmiiHalf_ = kControlPeriod / 2.0 / (1.0 + config_.rgmiiPpm * 1e-6);
     controlNext_ = controlOrigin_;
-    rgmiiNext_ = rgmiiOrigin_;
 
     top_->machine_clk = 0;
     top_->event_marker = 0;
@@ -1142,17 +1297,54 @@ RunSummary Bench::run()
     top_->rgmii_rxc = 0;
     top_->rgmii_rx_ctl = 0;
     top_->rgmii_rxd = 0;
+    top_->mdio = 1;
     top_->rx_lane = 0;
     nextRise_ = kMachinePeriod / 2;
     nextFall_ = INT64_MAX;
     nextSlot_ = INT64_MAX;
     top_->eval();
 
-    // start-up: wait for every domain, then start the markers
+    // The host clock runs at its own offset from the board's reference and
+    // wanders in phase by a few hundred picoseconds.
+    eth::PinRefs pins;
+    pins.rxc = &top_->rgmii_rxc;
+    pins.rxControl = &top_->rgmii_rx_ctl;
+    pins.rxData = &top_->rgmii_rxd;
+    pins.txc = &top_->rgmii_txc;
+    pins.txControl = &top_->rgmii_tx_ctl;
+    pins.txData = &top_->rgmii_txd;
+    pins.mdc = &top_->mdc;
+    pins.mdio = &top_->mdio;
+    pins.mdioOut = &top_->mdio__out;
+    pins.mdioEnable = &top_->mdio__en;
+    pins.phyReset = &top_->phy_reset_n;
+    eth::ClockShape shape;
+    shape.origin = Tick((mix >> 40) % kControlPeriod) + 1;
+    shape.halfPeriod = controlHalf_ / (1.0 + config_.rgmiiPpm * 1e-6);
+    shape.wanderTicks = config_.rgmiiWanderPs * double(kTicksPerNs) / 1000.0;
+    shape.wanderPeriod = 37000.0 * double(kTicksPerNs);
+    shape.randomWalk = config_.rgmiiRandomWalk;
+    shape.seed = config_.seed;
+    port_.configure(shape, pins);
+    port_.fault = [this](const std::string& text) { fail("RGMII transmit pins: " + text); };
+    phy_.connect(pins);
+    phy_.fault = [this](const std::string& text) { fail("MDIO: " + text); };
+
+    eth::HostHooks hooks;
+    hooks.fail = [this](const std::string& text) { fail(text); };
+    hooks.note = [this](const std::string& text) { note(text); };
+    hooks.bitAt = [this](Tick time) { return bitAt(time); };
+    hooks.timeOfBit = [this](int64_t bit) { return timeOfBit(bit); };
+    hooks.verbose = config_.verbose;
+    host_ = std::make_unique<eth::Host>(port_, hooks, config_.seed);
+
+    // start-up: ARP for the board, wait for every domain, then start the markers
     std::function<void(const BusResult&)> poll;
     poll = [this, &poll](const BusResult& result) {
         uint32_t status = result.value;
         if (!result.error && reg::domainsUp(status)) {
+            if (!(status >> 17 & 1))
+                fail("STATUS " + hex(status, 8) + " shows no Ethernet receive clock");
             BusOp grade;
             grade.address = reg::kGrade;
             grade.label = "grade";
@@ -1183,12 +1375,11 @@ RunSummary Bench::run()
         op.done = poll;
         enqueue(std::move(op));
     };
+    bool arpSent = false;
     {
         BusOp op;
         op.address = reg::kStatus;
-        op.notBeforeBit = 2000;
         op.label = "status";
-        op.untilAccepted = true;
         op.done = poll;
         enqueue(std::move(op));
     }
@@ -1196,7 +1387,8 @@ RunSummary Bench::run()
     Tick verilatorNext = INT64_MAX;
     while (!finished_) {
         verilatorNext = top_->eventsPending() ? Tick(top_->nextTimeSlot()) : INT64_MAX;
-        Tick next = std::min({nextRise_, nextFall_, nextSlot_, controlNext_, rgmiiNext_,
+        Tick portNext = port_.next();
+        Tick next = std::min({nextRise_, nextFall_, nextSlot_, controlNext_, portNext,
                               verilatorNext});
         now_ = next;
         context_->time(uint64_t(next));
@@ -1214,19 +1406,22 @@ RunSummary Bench::run()
             bool rising = (controlEdges_ & 1) == 1;
             top_->ref_clk_125 = rising;
             if (!rising) {
+                if (!arpSent && (top_->phy_reset_n & 1)) {
+                    arpSent = true;
+                    host_->arp(host_->board.ip);
+                }
                 busStep();
                 if (scenario_)
                     scenario_->control(*this);
             }
             controlNext_ = controlOrigin_ + Tick(std::floor(double(controlEdges_) * controlHalf_));
         }
-        if (rgmiiNext_ == next) {
-            rgmiiEdges_++;
-            top_->rgmii_rxc = (rgmiiEdges_ & 1) == 1;
-            rgmiiNext_ = rgmiiOrigin_ + Tick(std::floor(double(rgmiiEdges_) * rgmiiHalf_));
-        }
+        if (portNext == next)
+            port_.service(next);
 
         top_->eval();
+        port_.afterEval(now_);
+        phy_.afterEval(now_);
 #if VM_TRACE
         if (trace)
             trace->dump(context_->time());
@@ -1239,7 +1434,7 @@ RunSummary Bench::run()
         }
 
         // the run ends once the last event's frames have left
-        if (started() && !finishing_) {
+        if (started() && !finishing_ && (!scenario_ || scenario_->done(*this))) {
             int64_t end = eventStartBit(events() - 1) + 4 * grade_.outFrameStart +
                           2 * kEventBits;
             if (bitNow_ > end) {
@@ -1259,6 +1454,12 @@ RunSummary Bench::run()
 #endif
 
     runDone_ = true;
+
+    // phy_reset_n rises PHY_RESET_CYCLES control cycles after configuration,
+    // plus the few cycles of the control reset
+    if (phyResetCycles < config_.phyResetCycles || phyResetCycles > config_.phyResetCycles + 64)
+        fail("phy_reset_n rose after " + std::to_string(phyResetCycles) + " control cycles, " +
+             "PHY_RESET_CYCLES is " + std::to_string(config_.phyResetCycles));
     if (context_->errorCount())
         fail("the design reported " + std::to_string(context_->errorCount()) +
              " assertion errors");

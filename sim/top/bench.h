@@ -5,6 +5,7 @@
 #ifndef TB_BENCH_H
 #define TB_BENCH_H
 
+#include <algorithm>
 #include <array>
 #include <cstdint>
 #include <deque>
@@ -13,6 +14,7 @@
 #include <string>
 #include <vector>
 
+#include "host.h"
 #include "pfmodel.h"
 
 class VerilatedContext;
@@ -27,8 +29,8 @@ namespace tb {
 // One tick is 1/960 ns. Every clock period, every lane bit and every PLL VCO
 // half period of both grades is a whole number of ticks. Verilator is told
 // the unit is 1 ps, so the PLL model's VCO range check reads figures 4 %
-// below the true ones and still passes on both grades.
-using Tick = int64_t;
+// below the true ones and still passes on both grades. Tick is declared in
+// ethernet.h.
 
 constexpr Tick kTicksPerNs     = 960;
 constexpr Tick kMachinePeriod  = 24000;
@@ -109,13 +111,15 @@ struct Expectation {
 // Register bus
 // ============================================================================
 
+// Every access goes to the board in a request of the register protocol. The
+// bus master port is watched without being driven, so the times below are
+// those of the access on the bus.
 struct BusResult {
     bool     error = false;
-    uint32_t value = 0;       // read data, or the error code
-    int64_t  requestBit = 0;
-    int64_t  answerBit  = 0;
-    int      refusals   = 0;  // immediate RESET answers before acceptance
-    bool     abandoned  = false;
+    uint32_t value = 0;       // read data, or the answer code
+    int64_t  requestBit = 0;  // cb_req of the access
+    int64_t  answerBit  = 0;  // cb_ack of the access
+    uint32_t identifier = 0;  // of the request that carried it
 };
 
 struct BusOp {
@@ -123,10 +127,9 @@ struct BusOp {
     uint32_t address = 0;
     uint32_t data = 0;
     int64_t  notBeforeBit = 0;
-    bool     untilAccepted = false;
-    int      swapEvent = -1;       // held until half an event into this event
-    int      abandonCycles = 0;    // give up waiting, as a master reset with the bus
-    uint32_t retryAddress = 0;     // address of the attempts after a refusal
+    int64_t  accessAtBit = -1;     // the request is timed to reach the bus here
+    int      swapEvent = -1;       // reaches the bus half an event into this event
+    bool     endsBatch = false;    // no operation follows it in its request
     std::string label;
     std::function<void(const BusResult&)> done;
 };
@@ -139,6 +142,12 @@ constexpr uint32_t kControl     = 0x0004;
 constexpr uint32_t kLaneReset   = 0x0005;
 constexpr uint32_t kStatus      = 0x0006;
 constexpr uint32_t kScratch     = 0x0007;
+constexpr uint32_t kMacHigh     = 0x0080;
+constexpr uint32_t kMacLow      = 0x0081;
+constexpr uint32_t kIpAddress   = 0x0082;
+constexpr uint32_t kUdpPort     = 0x0083;
+constexpr uint32_t kEthStatus   = 0x0084;
+constexpr uint32_t kMdio        = 0x0085;
 constexpr uint32_t kEventTag    = 0x0041;
 constexpr uint32_t kAlgoStatus  = 0x1000;
 constexpr uint32_t kWeightSwap  = 0x1001;
@@ -150,6 +159,10 @@ constexpr uint32_t kTable       = 0x1200;   // plus table index
 constexpr uint32_t kWordDomain  = 0x3000;   // plus 0x100 per bank
 constexpr uint32_t kRxLane      = 0x100000; // plus 0x1000 per lane
 constexpr uint32_t kTxLane      = 0x200000; // plus 0x1000 per lane
+constexpr uint32_t kPlayback    = 0x008;    // lane offsets
+constexpr uint32_t kSpy         = 0x009;
+constexpr uint32_t kPlaybackMemory = 0x400;
+constexpr uint32_t kSpyMemory   = 0x800;
 
 bool domainsUp(uint32_t status);
 
@@ -181,7 +194,10 @@ struct Config {
     double driftPpm = 0;            // machine clock wander amplitude
     int64_t driftCycles = 2000;     // machine cycles per wander period
     double controlPpm = 37;         // control clock offset from nominal
-    double rgmiiPpm = -53;
+    double rgmiiPpm = 100;          // host clock offset from the control clock
+    double rgmiiWanderPs = 300;     // host clock phase wander amplitude
+    bool rgmiiRandomWalk = false;   // random walk instead of a sine
+    int64_t phyResetCycles = 0;     // PHY_RESET_CYCLES of the build
     uint64_t seed = 1;
     int frameOffsetBits = kFrameOffsetBits;  // marker edge to stream position 0
     std::string trace;
@@ -224,9 +240,18 @@ struct LaneRestart {
     bool keepFirst;      // the frame at maskFrom may also pass as received
 };
 
+// From event `from` on, the lane plays `loop` from its playback memory
+// instead of its pins, from the design's nominal frame start.
+struct LaneSplice {
+    int lane;
+    int64_t from;
+    std::vector<uint8_t> loop;
+};
+
 // What the model is run with for the expected frames
 struct ModelPlan {
     std::vector<LaneRestart> restarts;
+    std::vector<LaneSplice> splices;
     int64_t tagRestart = -1;                          // event with tag 00
     std::vector<std::pair<int, pf::WeightTable>> swaps;  // extra swaps, by event
 };
@@ -266,6 +291,7 @@ public:
     void fail(const std::string& message);
     void note(const std::string& message);
     const Grade& grade() const { return grade_; }
+    const Config& config() const { return config_; }
     const pf::EventFile& input() const { return input_; }
     const pf::WeightTable& initialTable() const { return initialTable_; }
     const pf::FrameBits& fileFrame(int event, int lane) const
@@ -274,11 +300,28 @@ public:
     }
     // markers wait while a scenario loads a table before the run
     void holdStart(int delta) { tableWrites_ += delta; }
+    // the harness's own requests wait while a scenario step runs
+    void holdBatches(bool hold) { batchesHeld_ = hold; }
     // an internal signal, read through VPI; false when it is not visible
     bool probe(const char* module, const char* name, uint32_t& value);
     const std::vector<pf::EventLanes>& views() const { return views_; }
     const std::vector<OutputFrame>& framesOf(int lane) const { return frames_[size_t(lane)]; }
     void readLanes(int64_t fromEvent);
+
+    // Ethernet host, management PHY and the watched bus
+    eth::Host& host() { return *host_; }
+    eth::MdioPhy& phy() { return phy_; }
+    eth::RgmiiPort& rgmii() { return port_; }
+    Tick now() const { return now_; }
+    Tick controlPeriod() const { return Tick(2 * controlHalf_); }
+    // time of a bench bit, estimated ahead from the current machine period
+    Tick timeOfBit(int64_t bit) const;
+    int64_t bitAt(Tick time) const;
+    // falling edge of the control domain reset, -1 while none was seen
+    Tick controlResetEnd() const { return controlResetEnd_; }
+    Tick controlResetStart() const { return controlResetStart_; }
+    std::vector<eth::Access> accesses;     // every access seen on the bus
+    int64_t phyResetCycles = -1;           // control cycles to phy_reset_n high
 
     // stand-in builds only: expected frame of the output frame now starting
     static Bench* active() { return active_; }
@@ -297,8 +340,6 @@ public:
     std::vector<std::array<const OutputFrame*, pf::kOutputLanes>> received;
 
 private:
-    enum class BusState { Idle, Request, Wait };
-
     void machineRise();
     void machineFall();
     void bitInstant(int slot);
@@ -306,6 +347,8 @@ private:
     void checkPhase(int64_t bit);
     void judgeLaneReads();
     void busStep();
+    void watchBus();
+    void submitBatch();
     void scheduleSwap(int from);
     void finishChecks();
     void compare(RunSummary& summary);
@@ -363,10 +406,6 @@ private:
     int64_t controlEdges_ = 0;
     Tick controlOrigin_ = 0;
     double controlHalf_ = 0;
-    Tick rgmiiNext_ = 0;
-    int64_t rgmiiEdges_ = 0;
-    Tick rgmiiOrigin_ = 0;
-    double rgmiiHalf_ = 0;
 
     // output capture
     std::array<std::vector<uint8_t>, pf::kOutputLanes> window_;
@@ -375,13 +414,21 @@ private:
     std::array<std::vector<OutputFrame>, pf::kOutputLanes> frames_;
     std::array<std::vector<int64_t>, pf::kOutputLanes> framingLost_;
 
-    // register bus
-    BusState busState_ = BusState::Idle;
+    // Ethernet and the register bus
+    eth::RgmiiPort port_;
+    eth::MdioPhy phy_{1};
+    std::unique_ptr<eth::Host> host_;
     std::deque<BusOp> busQueue_;
-    BusOp busOp_;
-    BusResult busResult_;
-    int busWait_ = 0;
+    bool batchPending_ = false;
+    bool batchesHeld_ = false;
     std::vector<void*> busHandles_;
+    bool busPending_ = false;
+    eth::Access busAccess_;
+    void* controlReset_ = nullptr;
+    uint32_t lastControlReset_ = 1;
+    Tick controlResetStart_ = -1;
+    Tick controlResetEnd_ = -1;
+    bool linkUp_ = false;
     void* wordClock_ = nullptr;
     std::vector<std::pair<std::string, void*>> probes_;
     int64_t stopBit_ = -1;
@@ -430,10 +477,21 @@ public:
     virtual bool allowsFramingLoss() const { return false; }
     // LANE_STATE and LANE_OFFSET are read late in the run and judged
     virtual bool readsLanes() const { return true; }
+    // the end-of-run reads wait until the scenario's own exchanges are done
+    virtual bool done(Bench& bench) const { (void)bench; return true; }
+    // runs on the long scenario file, for steps that take many events
+    virtual bool longInput() const { return false; }
+    // the event from which LANE_STATE and LANE_OFFSET are read
+    virtual int64_t laneReadEvent(int events) const { return std::max(events - 24, 10); }
 };
 
 std::unique_ptr<Scenario> makeScenario(const std::string& name);
 std::vector<std::string> scenarioNames();
+std::unique_ptr<Scenario> makeEthernetScenario(const std::string& name);
+std::vector<std::string> ethernetScenarioNames();
+
+// design view of a lane's stream, `shift` bits after the stream's own start
+std::vector<uint8_t> shiftedStream(const std::vector<uint8_t>& stream, int shift);
 
 bool readExpected(const std::string& path,
                   std::vector<std::array<pf::FrameBits, pf::kOutputLanes>>& frames,

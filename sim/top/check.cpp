@@ -151,6 +151,41 @@ static void printDifferences(int64_t event, int lane, const pf::FrameBits& expec
 }
 
 // ============================================================================
+// Framing before the first marker
+// ============================================================================
+
+// A transmitter sends no frame before its phase counter loads. Its first
+// frame starts one event period ahead of event 0's, at the output frame
+// start phase of the period the load begins, and the framing then runs
+// without a restart. Bits are given from event 0's nominal frame start.
+static std::string framingStartFault(const std::vector<OutputFrame>& frames,
+                                     const std::vector<int64_t>& restarts, int64_t nominalStart,
+                                     int64_t firstFrame, int64_t restartLimit)
+{
+    int early = 0;
+    int64_t earliest = 0;
+    bool present = false;
+    for (const OutputFrame& frame : frames) {
+        if (frame.startBit < firstFrame && early++ == 0)
+            earliest = frame.startBit;
+        present = present || frame.startBit == firstFrame;
+    }
+    if (early)
+        return "sent " + std::to_string(early) + " frames ahead of its first frame at bit " +
+               std::to_string(firstFrame - nominalStart) + ", the earliest at bit " +
+               std::to_string(earliest - nominalStart);
+
+    for (int64_t bit : restarts)
+        if (bit < restartLimit)
+            return "restarted its framing at bit " + std::to_string(bit - nominalStart);
+
+    if (!present)
+        return "sent no frame at bit " + std::to_string(firstFrame - nominalStart) +
+               ", one event period ahead of event 0's frame";
+    return "";
+}
+
+// ============================================================================
 // Comparison
 // ============================================================================
 
@@ -293,17 +328,23 @@ void Bench::compare(RunSummary& summary)
     received = assigned;
     if (early)
         note(std::to_string(early) + " frames before event 0's output checked idle");
-    // Until the first marker the transmitters frame on their own, so a restart
-    // before event 0's output is expected.
+    // The framing starts once, one event period ahead of event 0's output.
     int64_t first = eventStartBit(0) + nominal - kEventBits / 2;
     for (int lane = 0; lane < pf::kOutputLanes; lane++) {
-        int early = 0;
+        int64_t start = eventStartBit(0, lane / 2);
+        std::string fault = offsets.empty()
+                                ? "has no compared frame to place its first frame by"
+                                : framingStartFault(frames_[size_t(lane)],
+                                                    framingLost_[size_t(lane)], start,
+                                                    start + summary.outputOffsetBits -
+                                                        kEventBits * (nominal / kEventBits),
+                                                    first);
+        if (!fault.empty())
+            fail("output lane " + std::to_string(lane) + " " + fault);
+
         int later = 0;
         for (int64_t bit : framingLost_[size_t(lane)])
-            (bit < first ? early : later)++;
-        if (early && config_.verbose)
-            note("output lane " + std::to_string(lane) + " restarted its framing before " +
-                 "event 0's output");
+            later += bit >= first;
         if (later && (!scenario_ || !scenario_->allowsFramingLoss()))
             fail("output lane " + std::to_string(lane) + " lost or restarted its framing " +
                  std::to_string(later) + " times");

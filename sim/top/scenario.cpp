@@ -105,6 +105,16 @@ static void inFlight(Expectation& rule, int64_t start, const Grade& grade,
 constexpr int kResetEvent   = 26;
 constexpr int kReleaseEvent = 28;
 
+// A timed access is queued this many bits ahead of the time it must reach
+// the bus, so that its request frame can leave early enough.
+constexpr int64_t kSubmitLead = 3500;
+
+// the bit half an event after the marker of an event
+static int64_t halfInto(const Bench& bench, int64_t event)
+{
+    return (bench.markerCycle(event) + kCyclesPerEvent / 2) * kBitsPerCycle;
+}
+
 static int64_t firstMarkerAfter(const Bench& bench, int64_t bit)
 {
     for (int64_t event = 0; event < bench.events() + 4; event++)
@@ -141,27 +151,25 @@ public:
         : name_(name), domain_(domain), index_(index) {}
 
     const char* name() const override { return name_; }
-    bool checksCounters() const override
-    {
-        return domain_ == Domain::Control || domain_ == Domain::Event;
-    }
+    bool checksCounters() const override { return domain_ == Domain::Event; }
     bool allowsFramingLoss() const override { return domain_ == Domain::Word; }
-    // a control reset loses the reads in flight
-    bool readsLanes() const override { return domain_ != Domain::Control; }
 
     void cycle(Bench& bench) override
     {
-        int64_t cycle = bench.machineCycle();
-        if (!requested_ && assertDue(bench)) {
+        int64_t now = bench.bitNow();
+        if (!requested_ && now >= assertAt(bench) - kSubmitLead) {
             requested_ = true;
-            assertReset(bench);
+            assertReset(bench, assertAt(bench));
         }
-        if (cycle == bench.markerCycle(releaseEvent_) + kCyclesPerEvent / 2 &&
-            domain_ != Domain::Control)
-            releaseReset(bench);
-        if (cycle == bench.markerCycle(releaseEvent_ + 4) + kCyclesPerEvent / 2 &&
-            domain_ == Domain::Event)
+        if (!releaseRequested_ && now >= halfInto(bench, releaseEvent_) - kSubmitLead) {
+            releaseRequested_ = true;
+            releaseReset(bench, halfInto(bench, releaseEvent_));
+        }
+        if (domain_ == Domain::Event && !anchorRequested_ &&
+            now >= halfInto(bench, releaseEvent_ + 4) - kSubmitLead) {
+            anchorRequested_ = true;
             anchorTag(bench, releaseEvent_ + 4);
+        }
     }
 
     void expectations(Bench& bench) override;
@@ -169,10 +177,8 @@ public:
     int revision() const override { return revision_; }
 
 protected:
-    virtual bool assertDue(Bench& bench)
-    {
-        return bench.machineCycle() == bench.markerCycle(kResetEvent) + kCyclesPerEvent / 2;
-    }
+    // the bit at which the asserting write reaches the bus
+    virtual int64_t assertAt(Bench& bench) { return halfInto(bench, kResetEvent); }
 
     // control register value that holds this scenario's reset
     uint32_t controlBits() const
@@ -198,10 +204,9 @@ protected:
         }
     }
 
-    void assertReset(Bench& bench);
-    void releaseReset(Bench& bench);
+    void assertReset(Bench& bench, int64_t at);
+    void releaseReset(Bench& bench, int64_t at);
     void anchorTag(Bench& bench, int event);
-    void controlReset(Bench& bench, const BusResult& armed);
 
     const char* name_;
     Domain domain_;
@@ -209,44 +214,24 @@ protected:
     int releaseEvent_ = kReleaseEvent;
     ResetRecord record_;
     bool requested_ = false;
+    bool releaseRequested_ = false;
+    bool anchorRequested_ = false;
     bool asserted_ = false;
     bool released_ = false;
     bool anchored_ = false;
     int revision_ = 0;
 };
 
-void ResetScenario::assertReset(Bench& bench)
+void ResetScenario::assertReset(Bench& bench, int64_t at)
 {
     record_.domain = domain_;
     record_.index = index_;
-
-    if (domain_ == Domain::Control) {
-        BusOp scratch;
-        scratch.write = true;
-        scratch.address = reg::kScratch;
-        scratch.data = 0x5C0FFEE5;
-        scratch.label = "scratch";
-        bench.enqueue(std::move(scratch));
-
-        // bit 31 resets the control domain 4096 cycles after the answer
-        BusOp arm;
-        arm.write = true;
-        arm.address = reg::kControl;
-        arm.data = 0x80000000u;
-        arm.label = "control reset";
-        arm.done = [this, &bench](const BusResult& result) {
-            if (result.error)
-                bench.fail("control reset write answered code " + std::to_string(result.value));
-            controlReset(bench, result);
-        };
-        bench.enqueue(std::move(arm));
-        return;
-    }
 
     BusOp op;
     op.write = true;
     op.address = domain_ == Domain::Lane ? reg::kLaneReset : reg::kControl;
     op.data = domain_ == Domain::Lane ? 1u << index_ : controlBits();
+    op.accessAtBit = at;
     op.label = std::string(domainName(domain_)) + " reset";
     op.done = [this, &bench](const BusResult& result) {
         if (result.error)
@@ -263,6 +248,7 @@ void ResetScenario::assertReset(Bench& bench)
     // no port accepts a transfer while the logic behind it is in reset
     BusOp probe;
     probe.address = probeAddress();
+    probe.endsBatch = true;
     probe.label = "probe in reset";
     probe.done = [this, &bench](const BusResult& result) {
         if (!result.error || result.value != reg::kCodeReset)
@@ -272,12 +258,13 @@ void ResetScenario::assertReset(Bench& bench)
     bench.enqueue(std::move(probe));
 }
 
-void ResetScenario::releaseReset(Bench& bench)
+void ResetScenario::releaseReset(Bench& bench, int64_t at)
 {
     BusOp op;
     op.write = true;
     op.address = domain_ == Domain::Lane ? reg::kLaneReset : reg::kControl;
     op.data = 0;
+    op.accessAtBit = at;
     op.label = std::string(domainName(domain_)) + " release";
     op.done = [this, &bench](const BusResult& result) {
         if (result.error)
@@ -289,9 +276,11 @@ void ResetScenario::releaseReset(Bench& bench)
     };
     bench.enqueue(std::move(op));
 
-    // the access right behind the release is held, never refused
+    // The access right behind the release in the same request meets the
+    // release while it crosses, and must be held, never refused.
     BusOp probe;
     probe.address = probeAddress();
+    probe.endsBatch = true;
     probe.label = "probe after release";
     probe.done = [this, &bench](const BusResult& result) {
         if (result.error)
@@ -301,72 +290,13 @@ void ResetScenario::releaseReset(Bench& bench)
     bench.enqueue(std::move(probe));
 }
 
-// Short reads go out back to back from shortly before the control reset.
-// One in flight when the reset starts is lost with the domain, as it would
-// be for the design's own bus master. Requests are refused while the reset
-// lasts, and the first one taken after it is turned into a read through a
-// domain bridge, whose own reset is stretched beyond the control reset.
-void ResetScenario::controlReset(Bench& bench, const BusResult& armed)
-{
-    int64_t start = armed.answerBit + int64_t(4040 * 3.84);
-    auto attempt = std::make_shared<std::function<void(const BusResult&)>>();
-    *attempt = [this, &bench, attempt, start](const BusResult& result) {
-        if (result.refusals == 0) {
-            if (bench.bitNow() > start + 2400) {
-                bench.fail("control reset: no request was refused, the reset was not seen");
-                return;
-            }
-            BusOp again;
-            again.address = reg::kId;
-            again.retryAddress = reg::kEventTag;
-            again.untilAccepted = true;
-            again.abandonCycles = 12;
-            again.label = "probe for control reset";
-            again.done = *attempt;
-            bench.enqueue(std::move(again));
-            return;
-        }
-        record_.assertBit = result.requestBit - result.refusals * 4;
-        record_.releaseBit = result.requestBit;
-        asserted_ = released_ = true;
-        revision_++;
-        if (result.abandoned)
-            bench.fail("control reset: the first access after the reset was never answered");
-        else if (result.error)
-            bench.fail("control reset: first access after the reset answered code " +
-                       std::to_string(result.value));
-        else
-            bench.note("control reset: " + std::to_string(result.refusals) +
-                       " requests refused, the next one served");
-
-        BusOp scratch;
-        scratch.address = reg::kScratch;
-        scratch.label = "scratch after reset";
-        scratch.done = [&bench](const BusResult& value) {
-            if (value.error || value.value != 0)
-                bench.fail("control reset: scratch register reads " +
-                           pf::hexWord(value.value, 8) + " after the reset, expected 0");
-        };
-        bench.enqueue(std::move(scratch));
-    };
-
-    BusOp first;
-    first.address = reg::kId;
-    first.retryAddress = reg::kEventTag;
-    first.untilAccepted = true;
-    first.abandonCycles = 12;
-    first.notBeforeBit = start;
-    first.label = "probe for control reset";
-    first.done = *attempt;
-    bench.enqueue(std::move(first));
-}
-
 // The read is served half an event after the marker of the given event, so
 // the tag it returns belongs to that event.
 void ResetScenario::anchorTag(Bench& bench, int event)
 {
     BusOp op;
     op.address = reg::kEventTag;
+    op.accessAtBit = halfInto(bench, event);
     op.label = "tag anchor";
     op.done = [this, &bench, event](const BusResult& result) {
         int64_t marker = bench.markerCycle(event) * kBitsPerCycle;
@@ -588,10 +518,10 @@ protected:
         return bench.eventStartBit(kMidEvent) + 4 * int64_t(bench.grade().outFrameStart);
     }
 
-    // The CONTROL write is answered about 12 bits after its request.
-    bool assertDue(Bench& bench) override
+    // The CONTROL write is answered about 8 bits after it reaches the bus.
+    int64_t assertAt(Bench& bench) override
     {
-        return bench.started() && bench.bitNow() >= outputStart(bench) + kMidFrameBits - 12;
+        return outputStart(bench) + kMidFrameBits - 8;
     }
 };
 
@@ -644,7 +574,7 @@ public:
                 sawHold_ = true;
         }
 
-        if (anchorEvent_ >= 0 && cycle == bench.markerCycle(anchorEvent_) + kCyclesPerEvent / 2)
+        if (anchorEvent_ >= 0 && bench.bitNow() >= halfInto(bench, anchorEvent_) - kSubmitLead)
             anchor(bench);
     }
 
@@ -793,7 +723,7 @@ private:
                 int64_t event = 0;
                 while (bench.markerCycle(event) <= bench.machineCycle() + 2)
                     event++;
-                anchorEvent_ = event + 1;
+                anchorEvent_ = event + 3;
                 return;
             }
             if (++polls_ > 4000) {
@@ -812,6 +742,7 @@ private:
         anchorEvent_ = -1;
         BusOp op;
         op.address = reg::kEventTag;
+        op.accessAtBit = halfInto(bench, event);
         op.label = "tag anchor";
         op.done = [this, &bench, event](const BusResult& result) {
             int64_t marker = bench.markerCycle(event) * kBitsPerCycle;
@@ -860,12 +791,20 @@ private:
 // must be held while the swap is busy, so that event still matches the model
 // with the old table in every region. When the writes are done, a second
 // swap brings table C in. Both tables differ from the default in every
-// entry that the file's neutrals look up, and nowhere else.
+// entry that the neutrals of events 27 to 30 look up, and nowhere else.
 constexpr int kSwapEvent = 28;
+constexpr int kTableEvents = 2;
+
+// The swap reaches the bus this many bits after the nominal frame start of
+// its event, after region 0 of the event before, so that the status read and
+// the first table write behind it come before region 3 of that event.
+constexpr int64_t kSwapBits = 150;
 
 class WeightSwapRaceScenario : public Scenario {
 public:
     const char* name() const override { return "weight_swap_race"; }
+    // the table writes over Ethernet leave the second swap late in a short file
+    bool longInput() const override { return true; }
     int revision() const override { return secondEvent_ >= 0 ? 1 : 0; }
 
     void start(Bench& bench) override
@@ -896,10 +835,15 @@ public:
                 }
             }
         };
+        // The rest follow in index order, so that neighbours share one
+        // operation of the request. Events up to kTableEvents after the swap
+        // take part, so that table C is in well before the file ends.
         take(results[size_t(kSwapEvent - 1)], 1);
         racing_ = int(order.size());
-        for (int event = kSwapEvent - 1; event < bench.events(); event++)
+        for (int event = kSwapEvent - 1; event <= kSwapEvent + kTableEvents && event < bench.events();
+             event++)
             take(results[size_t(event)], 0);
+        std::sort(order.begin() + racing_, order.end());
         if (racing_ == 0) {
             bench.fail("weight_swap_race: event " + std::to_string(kSwapEvent - 1) + " reads " +
                        "no weight after region 0, the race cannot show");
@@ -924,10 +868,12 @@ public:
         }
     }
 
+    // The swap, the status read and the first table writes go out in one
+    // request, so the writes reach the bus right behind the swap.
     void cycle(Bench& bench) override
     {
-        int64_t cycle = bench.machineCycle();
-        if (cycle == bench.markerCycle(kSwapEvent) + kCyclesPerEvent / 2 && !firstSent_) {
+        int64_t now = bench.bitNow();
+        if (!firstSent_ && now >= bench.eventStartBit(kSwapEvent) + kSwapBits - kSubmitLead) {
             firstSent_ = true;
             requestSwap(bench, kSwapEvent, firstSwap_);
             readStatus(bench, "weight_swap_race: ALGO_STATUS right after the first swap",
@@ -947,7 +893,7 @@ public:
             }
         }
         if (secondEvent_ >= 0 && !secondSent_ &&
-            cycle == bench.markerCycle(secondEvent_) + kCyclesPerEvent / 2) {
+            now >= bench.eventStartBit(secondEvent_) + kSwapBits - kSubmitLead) {
             secondSent_ = true;
             requestSwap(bench, int(secondEvent_), secondSwap_);
         }
@@ -1051,6 +997,7 @@ private:
         swap.write = true;
         swap.address = reg::kWeightSwap;
         swap.data = 1;
+        swap.accessAtBit = bench.eventStartBit(event) + kSwapBits;
         swap.label = "weight swap";
         swap.done = [&bench, &record, event](const BusResult& result) {
             record = result;
@@ -1079,7 +1026,7 @@ private:
     {
         readStatus(bench, "weight_swap_race: ALGO_STATUS after the table C writes", 6, 4);
         int64_t event = 0;
-        while (bench.markerCycle(event) + kCyclesPerEvent / 2 <= bench.machineCycle() + 12)
+        while (bench.eventStartBit(event) + kSwapBits <= bench.bitNow() + kSubmitLead)
             event++;
         if (event + 4 >= bench.events()) {
             bench.fail("weight_swap_race: table C was written too late for a second swap");
@@ -1109,15 +1056,17 @@ static const ClockStop kClockLossLock = {"clock_loss_lock_held", 24, 9, 1500, tr
 
 std::vector<std::string> scenarioNames()
 {
-    return {"control_reset",   "event_reset", "algorithm_reset", "algorithm_reset_midframe",
-            "word_reset",      "lane_reset",  "clock_loss",      "clock_loss_lock_held",
-            "weight_swap_race"};
+    std::vector<std::string> names = {
+        "control_reset", "event_reset", "algorithm_reset", "algorithm_reset_midframe",
+        "word_reset",    "lane_reset",  "clock_loss",      "clock_loss_lock_held",
+        "weight_swap_race"};
+    for (const std::string& name : ethernetScenarioNames())
+        names.push_back(name);
+    return names;
 }
 
 std::unique_ptr<Scenario> makeScenario(const std::string& name)
 {
-    if (name == "control_reset")
-        return std::make_unique<ResetScenario>("control_reset", Domain::Control, 0);
     if (name == "event_reset")
         return std::make_unique<ResetScenario>("event_reset", Domain::Event, 0);
     if (name == "algorithm_reset")
@@ -1134,7 +1083,7 @@ std::unique_ptr<Scenario> makeScenario(const std::string& name)
         return std::make_unique<ClockLossScenario>(kClockLossLock);
     if (name == "weight_swap_race")
         return std::make_unique<WeightSwapRaceScenario>();
-    return nullptr;
+    return makeEthernetScenario(name);
 }
 
 } // namespace tb

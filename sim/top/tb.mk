@@ -17,18 +17,26 @@ TB_RTL      := $(sort $(wildcard $(TB_ROOT)/rtl/*/*.v))
 TB_PRIMS    := $(sort $(wildcard $(TB_ROOT)/sim/prims/[A-Z]*.v))
 TB_INCLUDES := $(addprefix -I,$(sort $(wildcard $(TB_ROOT)/rtl/*)))
 TB_SOURCES  := $(TB_DIR)/tb_top.cpp $(TB_DIR)/bench.cpp $(TB_DIR)/check.cpp \
-               $(TB_DIR)/scenario.cpp
-TB_HEADERS  := $(TB_DIR)/bench.h $(TB_DIR)/tb_top.vlt $(TB_ROOT)/model/pfmodel.h \
-               $(TB_MODEL)/libpf.a
+               $(TB_DIR)/scenario.cpp $(TB_DIR)/eth_scenario.cpp $(TB_DIR)/ethernet.cpp \
+               $(TB_DIR)/host.cpp
+TB_HEADERS  := $(TB_DIR)/bench.h $(TB_DIR)/ethernet.h $(TB_DIR)/host.h $(TB_DIR)/tb_top.vlt \
+               $(TB_ROOT)/model/pfmodel.h $(TB_MODEL)/libpf.a
 
-# The primitive models need timing and the bench reaches the register bus
+# The PHY reset of 10 ms is cut to 4 us, and the bench checks it against the
+# same figure.
+TB_PHY_RESET := 512
+
+# The primitive models need timing and the bench watches the register bus
 # through VPI. The primitive models count in picoseconds, while the bench's
-# tick is 1/960 ns, see bench.h.
-TB_VERILATOR = TMPDIR=/tmp verilator --cc --exe --build --timing --vpi -j 0 \
-               --top-module pfcorr_top --timescale-override 1ps/1ps \
+# tick is 1/960 ns, see bench.h. mdio is split into its input, output and
+# enable, so that the bench resolves the pull-up and the PHY.
+TB_VERILATOR = TMPDIR=/tmp verilator --cc --exe --build --timing --vpi -j 4 \
+               --top-module pfcorr_top --timescale-override 1ps/1ps --pins-inout-enables \
+               -GPHY_RESET_CYCLES=$(TB_PHY_RESET) \
                -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
                -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" $(TB_INCLUDES) \
-               -CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/model -I$(TB_DIR) -DTB_ROOT=\\\"$(TB_ROOT)\\\"" \
+               -CFLAGS "-std=c++17 -O2 -I$(TB_ROOT)/model -I$(TB_DIR) -DTB_ROOT=\\\"$(TB_ROOT)\\\" \
+               -DTB_PHY_RESET_CYCLES=$(TB_PHY_RESET)" \
                -LDFLAGS "$(TB_MODEL)/libpf.a"
 
 # TB_TRACE=1 builds with VCD tracing for --trace, in a build folder of its own
@@ -68,7 +76,8 @@ $(TB_STAND): $(TB_RTL) $(TB_PRIMS) $(TB_SOURCES) $(TB_HEADERS) $(TB_DIR)/standin
              $(TB_DIR)/standin/standin_dpi.cpp | tb-model
 	@mkdir -p $(@D)
 	cd $(TB_ROOT) && $(TB_VERILATOR) -CFLAGS -DTB_STANDIN -Mdir $(@D) -o $(@F) \
-	    -y $(TB_ROOT)/rtl/clk -y $(TB_ROOT)/rtl/ctrl -y $(TB_ROOT)/rtl/io -y $(TB_ROOT)/rtl/lane \
+	    -y $(TB_ROOT)/rtl/clk -y $(TB_ROOT)/rtl/ctrl -y $(TB_ROOT)/rtl/eth -y $(TB_ROOT)/rtl/io \
+	    -y $(TB_ROOT)/rtl/lane \
 	    -y $(TB_ROOT)/sim/prims $(TB_DIR)/tb_top.vlt $(TB_DIR)/standin/pfcorr_top.v \
 	    $(TB_SOURCES) $(TB_DIR)/standin/standin_dpi.cpp
 
@@ -91,6 +100,16 @@ $(BUILD)/tb_top_g7/cases/pileup_72.evt: | tb-model
 $(BUILD)/tb_standin/cases/pileup_72.evt: | tb-model
 	$(call tb_generate,$(@D),tb-resets,pileup,72,)
 
+# the Ethernet scenarios and the control reset take more events
+$(BUILD)/tb_top/cases/pileup_240.evt: | tb-model
+	$(call tb_generate,$(@D),tb-ethernet,pileup,240,)
+
+$(BUILD)/tb_top_g7/cases/pileup_240.evt: | tb-model
+	$(call tb_generate,$(@D),tb-ethernet,pileup,240,)
+
+$(BUILD)/tb_standin/cases/pileup_240.evt: | tb-model
+	$(call tb_generate,$(@D),tb-ethernet,pileup,240,)
+
 $(BUILD)/tb_top/cases/mixed_$(TB_FULL_EVENTS).evt: | tb-model
 	$(call tb_generate,$(@D),tb-full-mixed,mixed,$(TB_FULL_EVENTS),--swap weights_swap.hex)
 
@@ -102,7 +121,8 @@ $(BUILD)/tb_top_g7/cases/mixed_$(TB_FULL_EVENTS).evt: | tb-model
 define tb_short
 	@mkdir -p $(2)/logs
 	cd $(TB_ROOT) && $(1) --short --drift $(TB_DRIFT) --jobs $(TB_JOBS) --logs $(2)/logs \
-	    --cases $(TB_ROOT)/tests/cases --scenario-file $(2)/cases/pileup_72.evt $(3)
+	    --cases $(TB_ROOT)/tests/cases --scenario-file $(2)/cases/pileup_72.evt \
+	    --long-file $(2)/cases/pileup_240.evt $(3)
 endef
 
 define tb_full
@@ -116,10 +136,11 @@ endef
 # failure, or a listed run that passes, fails the target.
 TB_MISSES := $(TB_DIR)/known_misses.txt
 
-tb-short: $(TB_BIN8) $(BUILD)/tb_top/cases/pileup_72.evt
+tb-short: $(TB_BIN8) $(BUILD)/tb_top/cases/pileup_72.evt $(BUILD)/tb_top/cases/pileup_240.evt
 	$(call tb_short,$(TB_BIN8),$(BUILD)/tb_top,--known-misses $(TB_MISSES) $(TB_ONLY))
 
-tb-short-g7: $(TB_BIN7) $(BUILD)/tb_top_g7/cases/pileup_72.evt
+tb-short-g7: $(TB_BIN7) $(BUILD)/tb_top_g7/cases/pileup_72.evt \
+             $(BUILD)/tb_top_g7/cases/pileup_240.evt
 	$(call tb_short,$(TB_BIN7),$(BUILD)/tb_top_g7,--known-misses $(TB_MISSES) $(TB_ONLY))
 
 tb-full: $(TB_BIN8) $(BUILD)/tb_top/cases/mixed_$(TB_FULL_EVENTS).evt
@@ -128,5 +149,6 @@ tb-full: $(TB_BIN8) $(BUILD)/tb_top/cases/mixed_$(TB_FULL_EVENTS).evt
 tb-full-g7: $(TB_BIN7) $(BUILD)/tb_top_g7/cases/mixed_$(TB_FULL_EVENTS).evt
 	$(call tb_full,$(TB_BIN7),$(BUILD)/tb_top_g7)
 
-tb-standin: $(TB_STAND) $(BUILD)/tb_standin/cases/pileup_72.evt
+tb-standin: $(TB_STAND) $(BUILD)/tb_standin/cases/pileup_72.evt \
+            $(BUILD)/tb_standin/cases/pileup_240.evt
 	$(call tb_short,$(TB_STAND),$(BUILD)/tb_standin,)

@@ -28,6 +28,11 @@ constexpr int kBuildGrade = 7;
 constexpr int kBuildGrade = 8;
 #endif
 
+// the build's override of the top level's PHY_RESET_CYCLES
+#ifndef TB_PHY_RESET_CYCLES
+#error "TB_PHY_RESET_CYCLES must match the build's -GPHY_RESET_CYCLES"
+#endif
+
 namespace {
 
 struct Arguments {
@@ -36,6 +41,7 @@ struct Arguments {
     bool shortSet = false;
     std::string cases = std::string(TB_ROOT) + "/tests/cases";
     std::string scenarioFile;
+    std::string longScenarioFile;
     std::string logDirectory = ".";
     std::string knownMisses;
     std::vector<std::string> only;
@@ -53,6 +59,9 @@ void usage()
         "  --scenario NAME     reset or clock-loss scenario on the input file\n"
         "  --drift PPM         machine clock wander amplitude\n"
         "  --seed N            clock phases and random register contents\n"
+        "  --rgmii-ppm PPM     host clock offset from the board reference, 100\n"
+        "  --rgmii-wander PS   host clock phase wander, 300\n"
+        "  --rgmii-walk        random-walk wander instead of a sine\n"
         "  --frame-offset N    marker edge to the stream's nominal frame start, 28 bits\n"
         "  --max-latency NS    latency limit, 2800 by default\n"
         "  --trace FILE        waveform (trace builds only)\n"
@@ -60,6 +69,7 @@ void usage()
         "  --short             every CI case and every scenario, one process each\n"
         "  --cases DIR         CI case folder for --short\n"
         "  --scenario-file F   input of the scenarios for --short\n"
+        "  --long-file F       input of the scenarios that take many events\n"
         "  --logs DIR          log folder for --short\n"
         "  --jobs N            runs at once for --short\n"
         "  --known-misses F    list of runs expected to fail, for --short\n"
@@ -78,6 +88,7 @@ bool parse(int argc, char** argv, Arguments& arguments)
     config.standin = true;
 #endif
     config.tablePath = std::string(TB_ROOT) + "/tables/weights_default.hex";
+    config.phyResetCycles = TB_PHY_RESET_CYCLES;
 
     for (int index = 1; index < argc; index++) {
         std::string option = argv[index];
@@ -99,6 +110,12 @@ bool parse(int argc, char** argv, Arguments& arguments)
             arguments.driftGiven = true;
         } else if (option == "--seed")
             config.seed = std::strtoull(value().c_str(), nullptr, 0);
+        else if (option == "--rgmii-ppm")
+            config.rgmiiPpm = std::atof(value().c_str());
+        else if (option == "--rgmii-wander")
+            config.rgmiiWanderPs = std::atof(value().c_str());
+        else if (option == "--rgmii-walk")
+            config.rgmiiRandomWalk = true;
         else if (option == "--frame-offset")
             config.frameOffsetBits = std::atoi(value().c_str());
         else if (option == "--max-latency")
@@ -113,6 +130,8 @@ bool parse(int argc, char** argv, Arguments& arguments)
             arguments.cases = value();
         else if (option == "--scenario-file")
             arguments.scenarioFile = value();
+        else if (option == "--long-file")
+            arguments.longScenarioFile = value();
         else if (option == "--logs")
             arguments.logDirectory = value();
         else if (option == "--jobs")
@@ -189,9 +208,12 @@ int runOne(const Arguments& arguments)
         bench.attach(scenario.get());
     }
 
-    std::printf("run %s, grade %d, %d events, drift %.0f ppm, seed %llu\n",
+    std::printf("run %s, grade %d, %d events, drift %.0f ppm, seed %llu, host clock %+.0f ppm "
+                "with %.0f ps %s wander\n",
                 arguments.config.name.c_str(), arguments.config.grade, bench.events(),
-                arguments.config.driftPpm, (unsigned long long)arguments.config.seed);
+                arguments.config.driftPpm, (unsigned long long)arguments.config.seed,
+                arguments.config.rgmiiPpm, arguments.config.rgmiiWanderPs,
+                arguments.config.rgmiiRandomWalk ? "random-walk" : "sine");
     if (arguments.config.standin)
         std::printf("STAND-IN BUILD: candidates come from the bench, counters are not checked\n");
     std::fflush(stdout);
@@ -209,6 +231,9 @@ int runOne(const Arguments& arguments)
     std::printf("output frames start %lld bits after their input's nominal start\n",
                 (long long)summary.outputOffsetBits);
     std::printf("simulated %.1f us in %.1f s\n", summary.simulatedUs, summary.wallSeconds);
+    std::printf("Ethernet: %d frames from the board, %lld requests sent again, %zu bus accesses\n",
+                bench.host().framesSeen(), (long long)bench.host().resends(),
+                bench.accesses.size());
     if (summary.otherFailures)
         std::printf("%d other check failures\n", summary.otherFailures);
     std::printf("%d passed, %d failed\n", summary.passed, summary.failed);
@@ -312,10 +337,11 @@ int runShort(const Arguments& arguments, const char* self)
         std::printf("FAIL no .evt files in %s\n", arguments.cases.c_str());
         return 1;
     }
-    if (arguments.scenarioFile.empty() || access(arguments.scenarioFile.c_str(), R_OK) != 0) {
-        std::printf("FAIL scenario input %s is missing\n", arguments.scenarioFile.c_str());
-        return 1;
-    }
+    for (const std::string& file : {arguments.scenarioFile, arguments.longScenarioFile})
+        if (file.empty() || access(file.c_str(), R_OK) != 0) {
+            std::printf("FAIL scenario input %s is missing\n", file.c_str());
+            return 1;
+        }
 
     // the clocks drift in every CI run unless told otherwise
     std::vector<std::string> common;
@@ -327,12 +353,21 @@ int runShort(const Arguments& arguments, const char* self)
         common.push_back(std::to_string(arguments.config.frameOffsetBits));
     }
 
+    // The host clock runs 100 ppm fast in every other run and 100 ppm slow in
+    // the rest, with a sine or a random-walk wander in turn.
     std::vector<Job> jobs;
     int seed = 1;
+    auto hostClock = [](Job& job, int index) {
+        job.arguments.push_back("--rgmii-ppm");
+        job.arguments.push_back(index % 2 ? "-100" : "100");
+        if (index % 4 >= 2)
+            job.arguments.push_back("--rgmii-walk");
+    };
     for (const std::string& file : cases) {
         Job job;
         job.name = file.substr(0, file.size() - 4);
         job.arguments = common;
+        hostClock(job, seed);
         job.arguments.push_back("--seed");
         job.arguments.push_back(std::to_string(seed++));
         job.arguments.push_back(arguments.cases + "/" + file);
@@ -342,7 +377,8 @@ int runShort(const Arguments& arguments, const char* self)
 #ifdef TB_STANDIN
         // The stand-in takes its candidates from the bench and has no
         // algorithm domain or weight unit of its own.
-        if (name == "algorithm_reset_midframe" || name == "weight_swap_race") {
+        if (name == "algorithm_reset_midframe" || name == "weight_swap_race" ||
+            name == "eth_weights") {
             std::printf("NOTE %s is not run on the stand-in\n", name.c_str());
             seed++;
             continue;
@@ -351,11 +387,13 @@ int runShort(const Arguments& arguments, const char* self)
         Job job;
         job.name = name;
         job.arguments = common;
+        hostClock(job, seed);
         job.arguments.push_back("--seed");
         job.arguments.push_back(std::to_string(seed++));
         job.arguments.push_back("--scenario");
         job.arguments.push_back(name);
-        job.arguments.push_back(arguments.scenarioFile);
+        job.arguments.push_back(tb::makeScenario(name)->longInput() ? arguments.longScenarioFile
+                                                                   : arguments.scenarioFile);
         jobs.push_back(job);
     }
 

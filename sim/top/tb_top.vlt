@@ -4,13 +4,23 @@
 
 `verilator_config
 
-forceable -module "ctrl_regs" -var "cb_req"
-forceable -module "ctrl_regs" -var "cb_we"
-forceable -module "ctrl_regs" -var "cb_addr"
-forceable -module "ctrl_regs" -var "cb_wdata"
+// ============================================================================
+// register bus master port, watched to time and count the accesses
+// ============================================================================
+
+public_flat_rd -module "ctrl_regs" -var "cb_req"
+public_flat_rd -module "ctrl_regs" -var "cb_we"
+public_flat_rd -module "ctrl_regs" -var "cb_addr"
+public_flat_rd -module "ctrl_regs" -var "cb_wdata"
 public_flat_rd -module "ctrl_regs" -var "cb_ack"
 public_flat_rd -module "ctrl_regs" -var "cb_err"
 public_flat_rd -module "ctrl_regs" -var "cb_rdata"
+
+// ============================================================================
+// control domain reset, to time the request after a control reset
+// ============================================================================
+
+public_flat_rd -module "clock_reset" -var "control_rst"
 
 // ============================================================================
 // word clock and word phase, to follow the design's nominal frame start

@@ -9,7 +9,9 @@
 
 `include "pf_params.vh"
 
-module pfcorr_top (
+module pfcorr_top #(
+    parameter integer PHY_RESET_CYCLES = 1250000
+) (
     input  wire [23:0] rx_lane,
     output wire [7:0]  tx_lane,
     input  wire        machine_clk,
@@ -152,7 +154,20 @@ module pfcorr_top (
 
     wire [47:0]  rx_state;
     wire [167:0] rx_tap;
-    wire [95:0]  rx_offset;
+    wire [119:0] rx_offset;
+    wire [23:0]  rx_mem_req;
+    wire [23:0]  rx_mem_we;
+    wire [23:0]  rx_mem_spy;
+    wire [215:0] rx_mem_addr;
+    wire [767:0] rx_mem_wdata;
+    wire [23:0]  rx_mem_ack;
+    wire [767:0] rx_mem_rdata;
+    wire [23:0]  rx_play_enable;
+    wire [215:0] rx_play_last;
+    wire [23:0]  rx_play_active;
+    wire [23:0]  rx_spy_arm;
+    wire [23:0]  rx_spy_busy;
+    wire [143:0] rx_spy_frames;
     wire [23:0]  rx_crc_error;
     wire [23:0]  rx_bad_frame;
     wire [23:0]  rx_unlock;
@@ -200,21 +215,29 @@ module pfcorr_top (
                 .fifo_wr_data    (fifo_data),
                 .lane_state      (rx_state[2*lane +: 2]),
                 .lane_tap        (rx_tap[7*lane +: 7]),
-                .lane_offset     (rx_offset[4*lane +: 4]),
+                .lane_offset     (rx_offset[5*lane +: 5]),
+                .lane_step       (),
+                .last_tag        (),
+                .last_status     (),
                 .lane_tap_limit  (),
                 .cnt_crc_error   (rx_crc_error[lane]),
                 .cnt_bad_frame   (rx_bad_frame[lane]),
                 .cnt_unlock      (rx_unlock[lane]),
                 .cnt_lock        (rx_lock[lane]),
-                .pb_enable       (1'b0),
-                .pb_wr           (1'b0),
-                .pb_addr         (5'd0),
-                .pb_wr_data      (16'd0),
-                .pb_rd_data      (),
-                .spy_arm         (1'b0),
-                .spy_busy        (),
-                .spy_rd_addr     (10'd0),
-                .spy_rd_data     ()
+                .cnt_masked      (),
+                .mem_req         (rx_mem_req[lane]),
+                .mem_we          (rx_mem_we[lane]),
+                .mem_spy         (rx_mem_spy[lane]),
+                .mem_addr        (rx_mem_addr[9*lane +: 9]),
+                .mem_wdata       (rx_mem_wdata[32*lane +: 32]),
+                .mem_ack         (rx_mem_ack[lane]),
+                .mem_rdata       (rx_mem_rdata[32*lane +: 32]),
+                .play_enable     (rx_play_enable[lane]),
+                .play_last       (rx_play_last[9*lane +: 9]),
+                .play_active     (rx_play_active[lane]),
+                .spy_arm         (rx_spy_arm[lane]),
+                .spy_busy        (rx_spy_busy[lane]),
+                .spy_frames      (rx_spy_frames[6*lane +: 6])
             );
 
             // trailer of the latest frame
@@ -344,32 +367,114 @@ module pfcorr_top (
     // Register bus
     // ========================================================================
 
-    // The bench drives the bus master through forced signals.
-    wire        cb_req   = 1'b0;
-    wire        cb_we    = 1'b0;
-    wire [31:0] cb_addr  = 32'd0;
-    wire [31:0] cb_wdata = 32'd0;
+    // The bench reaches the registers through the project's MAC and
+    // protocol engine, as on the design.
+    wire [47:0] mac_address;
+    wire [31:0] ip_address;
+    wire        eth_rx_reset;
+    wire        phy_reset_hold;
+    wire        eth_rx_clock_ok;
+    wire        eth_rx_in_reset;
+    wire        mdio_start;
+    wire [31:0] mdio_command;
+    wire        mdio_busy;
+    wire [15:0] mdio_rdata;
+    wire        mdio_rdata_valid;
+    wire [6:0]  mac_count;
+    wire [11:0] engine_count;
+
+    wire [7:0]  eth_rx_data;
+    wire        eth_rx_valid;
+    wire        eth_rx_last;
+    wire        eth_rx_drop;
+    wire        eth_rx_ready;
+    wire [7:0]  eth_tx_data;
+    wire        eth_tx_valid;
+    wire        eth_tx_last;
+    wire        eth_tx_ready;
+
+    wire        cb_req;
+    wire        cb_we;
+    wire [31:0] cb_addr;
+    wire [31:0] cb_wdata;
     wire        cb_ack;
     wire        cb_err;
     wire [31:0] cb_rdata;
 
-    wire        eth_rx_clock_ok;
-    wire        eth_rx_frame;
+    eth_mac #(
+        .PHY_RESET_CYCLES (PHY_RESET_CYCLES)
+    ) ethernet (
+        .clk_ctrl            (ref_clk_125),
+        .rst_ctrl            (control_rst),
+        .eth_rx_reset        (eth_rx_reset),
+        .phy_reset_hold      (phy_reset_hold),
+        .rgmii_rxc           (rgmii_rxc),
+        .rgmii_rx_ctl        (rgmii_rx_ctl),
+        .rgmii_rxd           (rgmii_rxd),
+        .rgmii_txc           (rgmii_txc),
+        .rgmii_tx_ctl        (rgmii_tx_ctl),
+        .rgmii_txd           (rgmii_txd),
+        .mdc                 (mdc),
+        .mdio                (mdio),
+        .phy_reset_n         (phy_reset_n),
+        .rx_data             (eth_rx_data),
+        .rx_valid            (eth_rx_valid),
+        .rx_last             (eth_rx_last),
+        .rx_drop             (eth_rx_drop),
+        .rx_ready            (eth_rx_ready),
+        .tx_data             (eth_tx_data),
+        .tx_valid            (eth_tx_valid),
+        .tx_last             (eth_tx_last),
+        .tx_ready            (eth_tx_ready),
+        .mdio_start          (mdio_start),
+        .mdio_command        (mdio_command),
+        .mdio_busy           (mdio_busy),
+        .mdio_rdata          (mdio_rdata),
+        .mdio_rdata_valid    (mdio_rdata_valid),
+        .rx_clock_ok         (eth_rx_clock_ok),
+        .rx_in_reset         (eth_rx_in_reset),
+        .count_rx_frames     (mac_count[0]),
+        .count_rx_fcs_errors (mac_count[1]),
+        .count_tx_frames     (mac_count[2]),
+        .count_rx_phy_errors (mac_count[3]),
+        .count_rx_runts      (mac_count[4]),
+        .count_rx_oversize   (mac_count[5]),
+        .count_rx_overflows  (mac_count[6])
+    );
 
-    eth_stub ethernet (
-        .clk_ctrl     (ref_clk_125),
-        .rst_ctrl     (control_rst),
-        .rgmii_rxc    (rgmii_rxc),
-        .rgmii_rx_ctl (rgmii_rx_ctl),
-        .rgmii_rxd    (rgmii_rxd),
-        .rgmii_txc    (rgmii_txc),
-        .rgmii_tx_ctl (rgmii_tx_ctl),
-        .rgmii_txd    (rgmii_txd),
-        .mdc          (mdc),
-        .mdio         (mdio),
-        .phy_reset_n  (phy_reset_n),
-        .rx_clock_ok  (eth_rx_clock_ok),
-        .rx_frame     (eth_rx_frame)
+    eth_engine protocol (
+        .clk_ctrl               (ref_clk_125),
+        .rst_ctrl               (control_rst),
+        .mac_address            (mac_address),
+        .ip_address             (ip_address),
+        .rx_data                (eth_rx_data),
+        .rx_valid               (eth_rx_valid),
+        .rx_last                (eth_rx_last),
+        .rx_drop                (eth_rx_drop),
+        .rx_ready               (eth_rx_ready),
+        .tx_data                (eth_tx_data),
+        .tx_valid               (eth_tx_valid),
+        .tx_last                (eth_tx_last),
+        .tx_ready               (eth_tx_ready),
+        .cb_req                 (cb_req),
+        .cb_we                  (cb_we),
+        .cb_addr                (cb_addr),
+        .cb_wdata               (cb_wdata),
+        .cb_ack                 (cb_ack),
+        .cb_err                 (cb_err),
+        .cb_rdata               (cb_rdata),
+        .count_requests         (engine_count[0]),
+        .count_duplicates       (engine_count[1]),
+        .count_out_of_sequence  (engine_count[2]),
+        .count_malformed        (engine_count[3]),
+        .count_status_requests  (engine_count[4]),
+        .count_address_drops    (engine_count[5]),
+        .count_protocol_drops   (engine_count[6]),
+        .count_ip_errors        (engine_count[7]),
+        .count_ip_address_drops (engine_count[8]),
+        .count_port_drops       (engine_count[9]),
+        .count_arp_replies      (engine_count[10]),
+        .count_icmp_replies     (engine_count[11])
     );
 
     // weight port stand-in: always ready, swaps at once
@@ -399,10 +504,20 @@ module pfcorr_top (
         .machine_clock_ok      (machine_clock_ok),
         .machine_hold          (!startup_done),
         .clock_loss            (clock_loss),
-        .mac_address           (),
-        .ip_address            (),
+        .mac_address           (mac_address),
+        .ip_address            (ip_address),
+        .eth_rx_reset          (eth_rx_reset),
+        .phy_reset_hold        (phy_reset_hold),
         .eth_rx_clock_ok       (eth_rx_clock_ok),
-        .eth_count             ({6'd0, eth_rx_frame}),
+        .eth_rx_in_reset       (eth_rx_in_reset),
+        .phy_reset_n           (phy_reset_n),
+        .mdio_start            (mdio_start),
+        .mdio_command          (mdio_command),
+        .mdio_busy             (mdio_busy),
+        .mdio_rdata            (mdio_rdata),
+        .mdio_rdata_valid      (mdio_rdata_valid),
+        .mac_count             (mac_count),
+        .engine_count          (engine_count),
         .clk_event             (event_clk),
         .rst_event             (event_rst),
         .marker_delay          (marker_delay),
@@ -411,8 +526,10 @@ module pfcorr_top (
         .rst_algo              (algo_rst),
         .algo_phase_valid      (algo_valid),
         .algo_phase_error      (algo_error),
-        .region_drop           (16'd0),
-        .region_invalid        (16'd0),
+        .region_count_strobe   (1'b0),
+        .region_count_region   (2'd0),
+        .region_drop_count     (24'd0),
+        .region_invalid_count  (24'd0),
         .region_schedule_error (1'b0),
         .candidate_overflow    (4'd0),
         .wt_wr                 (wt_wr),
@@ -437,19 +554,19 @@ module pfcorr_top (
         .rx_bad_frame          (rx_bad_frame),
         .rx_unlock             (rx_unlock),
         .rx_lock               (rx_lock),
-        .rx_play_enable        (),
-        .rx_play_last          (),
-        .rx_play_active        (24'd0),
-        .rx_spy_arm            (),
-        .rx_spy_busy           (24'd0),
-        .rx_spy_frames         (144'd0),
-        .rx_mem_req            (),
-        .rx_mem_we             (),
-        .rx_mem_spy            (),
-        .rx_mem_addr           (),
-        .rx_mem_wdata          (),
-        .rx_mem_ack            (24'd0),
-        .rx_mem_rdata          (768'd0),
+        .rx_play_enable        (rx_play_enable),
+        .rx_play_last          (rx_play_last),
+        .rx_play_active        (rx_play_active),
+        .rx_spy_arm            (rx_spy_arm),
+        .rx_spy_busy           (rx_spy_busy),
+        .rx_spy_frames         (rx_spy_frames),
+        .rx_mem_req            (rx_mem_req),
+        .rx_mem_we             (rx_mem_we),
+        .rx_mem_spy            (rx_mem_spy),
+        .rx_mem_addr           (rx_mem_addr),
+        .rx_mem_wdata          (rx_mem_wdata),
+        .rx_mem_ack            (rx_mem_ack),
+        .rx_mem_rdata          (rx_mem_rdata),
         .tx_last_tag           (64'd0),
         .tx_last_status        (64'd0),
         .tx_schedule_error     (8'd0),
