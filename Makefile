@@ -84,9 +84,16 @@ SYNTH_DIR := $(B)/synth_g$(GRADE)
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@tools/hashstamp.sh $@ $(RTL) rtl/common/pf_params.vh tables/weights_default.hex Makefile
 
+# Sync resets that drive fewer than eight flip-flops are moved into the LUTs.
+# All flip-flops of a logic tile share one clock and one LSR net, and with a
+# tile for each rare LSR net the whole image does not place.
+FF_CELLS := -cell \$$_DFF_?_ 01 -cell \$$_DFF_?P?_ r -cell \$$_SDFF_?P?_ r -cell \$$_DFFE_??_ 01 \
+            -cell \$$_DFFE_?P??_ r -cell \$$_SDFFE_?P??_ r -cell \$$_DLATCH_?_ x
+
 $(SYNTH_DIR)/$(TOP).json: $(SYNTH_DIR)/inputs.sha
 	yosys -q -l $(SYNTH_DIR)/yosys.log -p "read_verilog -DSYNTHESIS $(GRADE_DEFINE) $(INCLUDES) $(RTL); \
-	    synth_ecp5 -nowidelut -top $(TOP) -json $@.tmp; tee -q -o $(SYNTH_DIR)/stat.txt stat" \
+	    synth_ecp5 -nowidelut -top $(TOP) -run :map_ffs; dfflegalize $(FF_CELLS) -minsrst 8; \
+	    synth_ecp5 -nowidelut -top $(TOP) -run map_ffs: -json $@.tmp; tee -q -o $(SYNTH_DIR)/stat.txt stat" \
 	    > /dev/null
 	mv $@.tmp $@
 
