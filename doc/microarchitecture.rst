@@ -86,7 +86,10 @@ the synchronized edge. Phase reads 0 while phase_valid is low. It is stable for 
 Every receiver writes seven entries per event into its lane FIFO whenever its
 word domain has a valid phase: six objects, slot 0 first, and one trailer.
 It writes them whether or not the lane is aligned, so the regionizer's
-schedule never depends on a lane. The read side is in the algorithm domain
+schedule never depends on a lane. A receiver whose lane reset ends inside an
+event writes the rest of that event, and the FIFO takes writes again only
+from the first object of slot 0, so the read side always sees whole events.
+The read side is in the algorithm domain
 and has the following ports per lane.
 
 ================= ===== ========= =================================================
@@ -149,18 +152,24 @@ rg_start, so the engine registers them in its own elements. Tracks are held in
 four double-buffered EBR banks of three lanes each, because with four lanes per
 bank the last slot 5 write would meet region 0's first read. The regionizer
 pops slot k at a fixed due phase: 32 + 16k on grade 8 and 27, 40, 54, 67, 80,
-94 on grade 7, and the trailers at 117 (grade 8) or 99 (grade 7), two cycles
-before region 0. Each lane's FIFO head is registered before any logic, and
-lf_rd is that lane's pop flop gated by lf_avail, because the FIFOs sit beside
-their lanes on the die edges. The trailer check is split by die side using the
-word-domain table of section 3, so it follows any change of the pin plan.
+94 on grade 7, and the trailers at 116 (grade 8) or 98 (grade 7), three
+cycles before region 0. Each lane's FIFO head is registered before any logic,
+and lf_rd is that lane's pop flop gated by lf_avail, because the FIFOs sit
+beside their lanes on the die edges. The trailer check is split by die side
+using the word-domain table of section 3, so it follows any change of the pin
+plan. In the check cycle each side registers the AND of its lanes' trailer
+valid bits and each lane registers its own status beside it. The registered
+results meet in the cycle before region 0, so no path crosses the die from
+the FIFO heads in one cycle. Every lane also keeps its own copies of the
+schedule flags, decoded one cycle ahead and loaded without logic or reset,
+so its pop decision and checks use only flops beside it.
 
 7 Engine to Weighting and Sort
 ==============================
 
 The engine passes the charged stream through as it arrives, three cycles
 after rg_trk, and the resolved region once its masks are final, 40 cycles
-after rg_start (41 allowed by the weighting unit). It samples the input ``wt_active_bank`` in
+after rg_start, the latest that the weighting unit allows. It samples the input ``wt_active_bank`` in
 region 0's rg_start cycle and carries it as pe_bank. Its multipliers are
 MULT18X18D instances with registered inputs, because an inferred multiplier
 is combinational and does not meet timing across the routing to the DSP row.
@@ -195,14 +204,16 @@ input at its boundary. It takes a pending swap on its input
 ``region0_start`` (rg_start of region 0), and its output ``wt_active`` shows
 the new bank in that same cycle, so the engine samples the bank the starting
 event uses. Every region is weighted with the pe_bank it carries. It writes
-each rank into the output buffer of its lane no later than 59 cycles after
-rg_start.
+each rank to the output buffer of its lane no later than 58 cycles after
+rg_start, and the buffer writes it one cycle later.
 
 8 Output Buffer
 ===============
 
 Each output lane has an ``out_buffer`` in LUT RAM. It holds two events,
-selected by the tag's bit 0, each with one header record and six slots.
+selected by the tag's bit 0, each with one header record and six slots. The
+write port is registered inside the buffer, because the sorter sits in the
+die centre and every buffer beside its transmitter.
 
 Every slot and the header record carry a two-bit gray sequence number,
 ``gray(tag[2:1])``, in a register beside the RAM. The algorithm side writes
@@ -248,5 +259,7 @@ wt_active         out   1         bank used by region 0 of the latest event
 10 Counters and Status
 ======================
 
-Units give counter increments as one-cycle pulses in their own clock. The
-register block counts them and crosses them into the control domain.
+Units give counter increments as one-cycle pulses in their own clock, except
+the regionizer, which gives the drops and invalidations of each region as
+counts once per region and event. The register block counts them and
+crosses them into the control domain.

@@ -288,6 +288,31 @@ position that no frame covers is 0. Where two frames overlap, the later
 event's frame wins. A lane with no frame in an event carries zeros for that
 event.
 
+4.7 Output Framing
+------------------
+
+Each transmitter frames on the event phase counter of its word domain
+(section 7.2). A frame starts at word phase 88 on grade 8 and 102 on grade 7,
+the output frame start of section 7.3 less one event period, and carries the
+event whose phase 0 came one period earlier. Frames follow back to back.
+
+A transmitter sends no frame while its word domain is in reset and until
+the first crossed marker loads its phase counter, and it holds its line at 0
+meanwhile. Its first frame starts at word phase 88 or 102 of the period that
+begins with the load. That frame carries no event and is idle, as is every
+later frame up to the first valid event's. After a reset of the image the
+first marker is event 0's, so each output lane sends exactly one idle frame
+ahead of event 0's frame.
+
+The framing does not restart while the phase counter runs. A restart cuts a
+frame short and moves the frame boundaries, which a receiver at the next
+layer takes for a lost lane and realigns after, in up to 24 frames for a
+receiver of section 4.5. A counter that reloads on a phase error (section
+7.2) moves the frame boundaries with it and cuts the frame in flight, whose
+event is invalid already. A word domain reset and a clock loss (sections 9.1
+and 9.4) stop the framing, which then starts again as after a reset of the
+image.
+
 5 Regionizer
 ============
 
@@ -608,9 +633,14 @@ Total                                           2558         2675
 =============================================== ============ ============
 
 Region 0 starts at algorithm phase 119 (992 ns) on grade 8 and 101
-(1010 ns) on grade 7. The regionizer registers the lane FIFO outputs before
-any logic, because the FIFOs sit beside their lanes on the die edges, and
-that register costs the one cycle between the last trailer and region 0. Region 3's payload must be in its buffer, crossed and
+(1010 ns) on grade 7. Every lane FIFO entry is popped at least 50 ns after
+the start of the word cycle in which a skew-11 frame completes it. For the
+trailer that cycle is word cycle 110, so the pop falls at algorithm phase 116
+on grade 8 and 98 on grade 7 (one cycle to spare). The regionizer registers
+the lane FIFO outputs and then each die edge's trailer result before they
+meet, because the FIFOs sit beside their lanes on the die edges. The trailer
+is therefore popped, checked and applied in the three cycles before region 0.
+Region 3's payload must be in its buffer, crossed and
 two word cycles early when slot 4 begins 72 word cycles into the frame. On
 grade 8 that is 260 algorithm cycles plus 67 ns, less 600 ns, which is word
 phase 196.0. On grade 7 it is 2280 ns plus 67 ns, less 600 ns, which is word

@@ -103,8 +103,19 @@ module lane_tx (
     reg  [1:0] periods;
 
     wire at_boundary = boundary_ahead & phase[CHECK];
-    wire frame_end   = at_boundary | step_last;
-    wire step_on     = ~frame_end;
+
+    // No frame leaves before the phase counter has placed the first one,
+    // so the framing never moves once it has started.
+    reg  framing;
+
+    always @(posedge clk)
+        if (reset)
+            framing <= 1'b0;
+        else if (at_boundary)
+            framing <= 1'b1;
+
+    wire frame_end   = at_boundary | (step_last & framing);
+    wire step_on     = ~frame_end & framing;
 
     always @(posedge clk) begin
         boundary_ahead <= phase_valid & (phase == AHEAD[8:0]);
@@ -113,7 +124,7 @@ module lane_tx (
             step      <= 7'd107;
             step_last <= 1'b1;
         end else begin
-            step      <= frame_end ? 7'd0 : step + 7'd1;
+            step      <= frame_end ? 7'd0 : step_on ? step + 7'd1 : step;
             step_last <= step_on & (step == 7'd106);
         end
 
@@ -142,7 +153,23 @@ module lane_tx (
         read_data <= ob_rd_data;
     end
 
-    wire [7:0] tag_before = tag - 8'd1;
+    // The frame stands for the event of the period before. Its tag is kept
+    // from that period's last phase rather than taken as tag minus one,
+    // because the tag restarts at 8'h00 after an event-domain reset.
+    reg  [7:0] frame_tag;
+
+    always @(posedge clk)
+        if (reset)
+            frame_tag <= 8'h00;
+        else if (phase_valid && phase == `PF_WORD_PERIOD - 1)
+            frame_tag <= tag;
+
+`ifndef SYNTHESIS
+    // the header read at step 87 and the frame start share one period
+    initial
+        if (`PF_OUT_FRAME_START / `PF_WORD_PERIOD != 1 || START + 86 < `PF_WORD_PERIOD)
+            $error("lane_tx: frame tag changes between the header read and the frame start");
+`endif
 
     reg        frame_start;
     reg        event_seen;
@@ -200,7 +227,7 @@ module lane_tx (
             end else if (slot_take) begin
                 ob_rd_slot <= ob_rd_slot + 3'd1;
                 if (ob_rd_slot == 3'd5)
-                    ob_rd_tag <= tag_before;
+                    ob_rd_tag <= frame_tag;
             end
         end
     end
@@ -230,7 +257,7 @@ module lane_tx (
             slot_word[43:36] <= status;
 
         if (frame_end) begin
-            slot_word[63:40] <= {SYNC, tag_before};
+            slot_word[63:40] <= {SYNC, frame_tag};
             slot_word[31:0]  <= 32'd0;
         end
     end
@@ -263,7 +290,7 @@ module lane_tx (
         if (reset)
             tx_nibble <= 4'h0;
         else
-            tx_nibble <= line_nibble;
+            tx_nibble <= framing ? line_nibble : 4'h0;
 
     // ------------------------------------------------------------------------
     // Spy words and line status

@@ -148,7 +148,7 @@ module pf_engine (
         word_1  <= rg_trk;
     end
 
-    // six copies for the calorimeter rows, one for the muon row
+    // six copies for the calorimeter rows, one for each muon element
     wire [20:0] calo_track_1 [0:5];
 
     generate
@@ -161,14 +161,18 @@ module pf_engine (
         end
     endgenerate
 
-    wire [41:0] muon_track_1;
+    wire [41:0] muon_track_1 [0:3];
 
-    pf_fanout_reg #(.WIDTH(42)) muon_copy (
-        .clk (clk),
-        .d   ({track_live_0, track_first_0, track_last_0, rg_trk_index,
-               rg_trk[`OBJ_PT], rg_trk[`OBJ_ETA], rg_trk[`OBJ_PHI]}),
-        .q   (muon_track_1)
-    );
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : muon_copy
+            pf_fanout_reg #(.WIDTH(42)) copy (
+                .clk (clk),
+                .d   ({track_live_0, track_first_0, track_last_0, rg_trk_index,
+                       rg_trk[`OBJ_PT], rg_trk[`OBJ_ETA], rg_trk[`OBJ_PHI]}),
+                .q   (muon_track_1[g])
+            );
+        end
+    endgenerate
 
     // strobes for the region copy of the clusters
     wire [3:0] capture_1;
@@ -356,13 +360,13 @@ module pf_engine (
                 .muon_phi    (mu_fields[g*34 +: 10]),
                 .muon_pt     (mu_fields[g*34 + 20 +: 14]),
                 .muon_live   (mu_live[g]),
-                .track_eta   (muon_track_1[19:10]),
-                .track_phi   (muon_track_1[9:0]),
-                .track_pt    (muon_track_1[33:20]),
-                .track_live  (muon_track_1[41]),
-                .track_index (muon_track_1[38:34]),
-                .track_first (muon_track_1[40]),
-                .track_last  (muon_track_1[39]),
+                .track_eta   (muon_track_1[g][19:10]),
+                .track_phi   (muon_track_1[g][9:0]),
+                .track_pt    (muon_track_1[g][33:20]),
+                .track_live  (muon_track_1[g][41]),
+                .track_index (muon_track_1[g][38:34]),
+                .track_first (muon_track_1[g][40]),
+                .track_last  (muon_track_1[g][39]),
                 .best_ok     (muon_ok[g]),
                 .best_index  (muon_index[g*5 +: 5]),
                 .best_pt     (muon_track_pt[g*14 +: 14])

@@ -18,7 +18,8 @@ module region_columns #(
   input  wire                  write_parity,
   input  wire                  erase,
 
-  // region read
+  // region read, the address taken when read_load is high
+  input  wire                  read_load,
   input  wire [2:0]            read_address,   // {parity, region}
   input  wire [3:0]            lane_ok,
   output wire [COLUMNS*64-1:0] column_word,
@@ -37,6 +38,8 @@ module region_columns #(
   reg [3:0] append_step;
   reg [3:0] erase_step;
 
+  // kept apart from the equal steps of the other units, which sit elsewhere
+  (* keep *)
   always @(posedge clk)
     if (rst) begin
       size_step   <= 4'd0;
@@ -148,16 +151,18 @@ module region_columns #(
     else if (|size_step)
       count <= {next_count, count[4*FILL-1:FILL]};
 
+  // Members are zero outside a capture, so they are ORed in and only the
+  // rotation waits for the capture. The capture flag then takes no part
+  // in the lanes' member logic on the die edges.
   always @(posedge clk)
     if (rst)
       offered <= 16'd0;
-    else if (capture)
+    else
       offered <= {member[15], member[11], member[7], member[3],
                   member[14], member[10], member[6], member[2],
                   member[13], member[9],  member[5], member[1],
-                  member[12], member[8],  member[4], member[0]};
-    else
-      offered <= {4'd0, offered[15:4]};
+                  member[12], member[8],  member[4], member[0]}
+               | ({4'd0, offered[15:4]} & {16{!capture}});
 
   // Outside the sizing steps the head is empty, so these are zero then.
   reg [15:0]        select_now;
@@ -220,7 +225,18 @@ module region_columns #(
     for (i = 0; i < COLUMNS; i = i + 1) begin : column
       // {lane, word} at {parity, region}
       reg  [65:0] ram [0:7];
-      wire [65:0] entry = ram[read_address];
+      reg  [2:0]  column_address;
+      wire [65:0] entry = ram[column_address];
+
+      // Every column keeps its own read address beside its RAM, because
+      // one register would drive the read ports of all columns across the
+      // die into the engine's registers.
+      (* keep *)
+      always @(posedge clk)
+        if (rst)
+          column_address <= 3'd0;
+        else if (read_load)
+          column_address <= read_address;
 
       integer entry_index;
       initial

@@ -58,8 +58,9 @@ module regionizer (
   // receiver, the FIFO write, the crossing and the phase offset. An entry
   // is popped when due and checked from the input registers one cycle
   // later. Slot 5 is checked six cycles before region 0, the time its
-  // capacity steps and appends take, and the trailer in the cycle before
-  // region 0.
+  // capacity steps and appends take. The trailer is popped three cycles
+  // before region 0, its results are registered per die edge in the check
+  // cycle and meet in the cycle before region 0.
   localparam PERIOD = `PF_ALGO_PERIOD;
 
 `ifdef PF_GRADE7
@@ -77,7 +78,7 @@ module regionizer (
 `endif
 
   localparam SLOT5_DUE     = `PF_REGION0_START - 7;
-  localparam TRAILER_DUE   = `PF_REGION0_START - 2;
+  localparam TRAILER_DUE   = `PF_REGION0_START - 3;
   localparam COLLECT_START = 15;
 
   // scan loads, four cycles ahead of each region start
@@ -145,23 +146,45 @@ module regionizer (
 
   // ---------------------------------------------------------------- step decode
   // due_soon is high in the cycle before a pop is due, due_now in the
-  // pop cycle, and the check flags one cycle later.
+  // pop cycle, and the check flags one cycle later. The early flags lead
+  // by one more cycle for the lanes' copies.
   reg       due_soon;
   reg [2:0] due_soon_position;   // 6 for the trailer
+  reg       due_early;
+  reg [2:0] due_early_position;
   reg       at_collect;
   reg       collect_soon;
+  reg       collect_early;
   reg       at_load;
   reg [1:0] load_region;
 
   always @(posedge clk)
     if (rst || !local_valid) begin
-      due_soon          <= 1'b0;
-      due_soon_position <= 3'd0;
-      at_collect        <= 1'b0;
-      collect_soon      <= 1'b0;
-      at_load           <= 1'b0;
-      load_region       <= 2'd0;
+      due_soon           <= 1'b0;
+      due_soon_position  <= 3'd0;
+      due_early          <= 1'b0;
+      due_early_position <= 3'd0;
+      at_collect         <= 1'b0;
+      collect_soon       <= 1'b0;
+      collect_early      <= 1'b0;
+      at_load            <= 1'b0;
+      load_region        <= 2'd0;
     end else begin
+      due_early <= local_phase == phase_before(SLOT0_DUE, 4) ||
+                   local_phase == phase_before(SLOT1_DUE, 4) ||
+                   local_phase == phase_before(SLOT2_DUE, 4) ||
+                   local_phase == phase_before(SLOT3_DUE, 4) ||
+                   local_phase == phase_before(SLOT4_DUE, 4) ||
+                   local_phase == phase_before(SLOT5_DUE, 4) ||
+                   local_phase == phase_before(TRAILER_DUE, 4);
+
+      due_early_position <= (local_phase == phase_before(SLOT1_DUE, 4))   ? 3'd1 :
+                            (local_phase == phase_before(SLOT2_DUE, 4))   ? 3'd2 :
+                            (local_phase == phase_before(SLOT3_DUE, 4))   ? 3'd3 :
+                            (local_phase == phase_before(SLOT4_DUE, 4))   ? 3'd4 :
+                            (local_phase == phase_before(SLOT5_DUE, 4))   ? 3'd5 :
+                            (local_phase == phase_before(TRAILER_DUE, 4)) ? 3'd6 : 3'd0;
+
       due_soon <= local_phase == phase_before(SLOT0_DUE, 3) ||
                   local_phase == phase_before(SLOT1_DUE, 3) ||
                   local_phase == phase_before(SLOT2_DUE, 3) ||
@@ -177,8 +200,9 @@ module regionizer (
                            (local_phase == phase_before(SLOT5_DUE, 3))   ? 3'd5 :
                            (local_phase == phase_before(TRAILER_DUE, 3)) ? 3'd6 : 3'd0;
 
-      at_collect   <= local_phase == phase_before(COLLECT_START, 2);
-      collect_soon <= local_phase == phase_before(COLLECT_START, 3);
+      at_collect    <= local_phase == phase_before(COLLECT_START, 2);
+      collect_soon  <= local_phase == phase_before(COLLECT_START, 3);
+      collect_early <= local_phase == phase_before(COLLECT_START, 4);
 
       at_load <= local_phase == phase_before(LOAD0, 2) || local_phase == phase_before(LOAD1, 2) ||
                  local_phase == phase_before(LOAD2, 2) || local_phase == phase_before(LOAD3, 2);
@@ -204,16 +228,19 @@ module regionizer (
 
   reg       check_slot;
   reg       check_trailer;
+  reg       apply_trailer;
   reg [2:0] check_number;
 
   always @(posedge clk)
     if (rst) begin
       check_slot    <= 1'b0;
       check_trailer <= 1'b0;
+      apply_trailer <= 1'b0;
       check_number  <= 3'd0;
     end else begin
       check_slot    <= due_now && due_now_position != 3'd6;
       check_trailer <= due_now && due_now_position == 3'd6;
+      apply_trailer <= check_trailer;
       check_number  <= due_now_position;
     end
 
@@ -237,34 +264,45 @@ module regionizer (
   // keep a lane whose trailer came after the collection start one trailer
   // behind for good, because the 6-cycle flush below cannot take a whole
   // frame and a trailer.
-  reg        drain_on;
-  reg  [2:0] last_due;   // 6 for the trailer
-  reg        flush_soon;
+  //
+  // The drain state below leads the lanes' copies by one cycle, as the
+  // early flags do.
+  reg        drain_early;
+  reg  [2:0] last_due_early;   // 6 for the trailer
+  reg        flush_early;
 
   always @(posedge clk)
-    if (rst || !local_valid || at_collect) begin
-      drain_on <= 1'b0;
-      last_due <= 3'd0;
-    end else if (due_now) begin
-      drain_on <= 1'b1;
-      last_due <= due_now_position;
+    if (rst || !local_valid || collect_soon) begin
+      drain_early    <= 1'b0;
+      last_due_early <= 3'd0;
+    end else if (due_soon) begin
+      drain_early    <= 1'b1;
+      last_due_early <= due_soon_position;
     end
 
   // From the trailer pop to the collection start every entry is stale, so
   // the lanes are popped blind in every cycle, as fast as before the input
   // registers. A lane that fell behind catches up here.
   always @(posedge clk)
-    if (rst || !local_valid || collect_soon)
-      flush_soon <= 1'b0;
-    else if (due_soon && due_soon_position == 3'd6)
-      flush_soon <= 1'b1;
+    if (rst || !local_valid || collect_early)
+      flush_early <= 1'b0;
+    else if (due_early && due_early_position == 3'd6)
+      flush_early <= 1'b1;
 
   // The FIFO read port is registered before any logic: the head's kind,
   // slot and trailer bits every cycle, and the object word only in a slot
   // due cycle. These registers are placed beside their FIFOs on the die
-  // edges, so every lane has its own copies of the pop, capture and check
-  // flags, and its checks run at the edge before the results cross. The
-  // copies are kept, because synthesis merges flops of equal input.
+  // edges, so every lane has its own copies of the schedule flags, loaded
+  // from the early flags without logic or reset, and its pops and checks
+  // run at the edge before the results cross. The copies are kept, because
+  // synthesis merges flops of equal input. A lane therefore stops popping
+  // two cycles after the reset rises, while the FIFOs are in reset too.
+  reg [23:0]      lane_due_soon;
+  reg [24*3-1:0]  lane_due_position;
+  reg [24*3-1:0]  lane_due_entry;      // due_now position, 7 for none
+  reg [23:0]      lane_flush;
+  reg [23:0]      lane_stale_on;
+  reg [24*3-1:0]  lane_last_due;
   reg [23:0]      lane_pop;
   reg [23:0]      lane_capture;
   reg [23:0]      lane_popped;         // lane_pop of the previous cycle
@@ -306,34 +344,34 @@ module regionizer (
       wire [2:0] slot     = head_code[5*l +: 3];
       wire [2:0] position = kind == 2'd0 ? slot : 3'd6;
 
+      // lane copies of the schedule flags
+      wire [2:0] due_position = lane_due_position[3*l +: 3];
+      wire [2:0] due_entry    = lane_due_entry[3*l +: 3];
+
+      (* keep *)
+      always @(posedge clk) begin
+        lane_due_soon[l]            <= due_early;
+        lane_due_position[3*l +: 3] <= due_early_position;
+        lane_flush[l]               <= flush_early;
+        lane_stale_on[l]            <= drain_early && !collect_soon;
+        lane_last_due[3*l +: 3]     <= last_due_early;
+        lane_due_entry[3*l +: 3]    <= lane_due_soon[l] ? due_position : 3'd7;
+      end
+
       // the registers show the head of the next cycle only when nothing
       // was popped in this cycle or the one before
       wire known = head_avail[l] && !lane_popped[l] && !lane_pop[l];
-      wire early = known && kind == 2'd0 && slot > due_soon_position;
-      wire stale = known && drain_on && !at_collect && position <= last_due;
+      wire early = known && kind == 2'd0 && slot > due_position;
+      wire stale = known && lane_stale_on[l] && position <= lane_last_due[3*l +: 3];
 
       (* keep *)
-      always @(posedge clk)
-        if (rst || !local_valid) begin
-          lane_pop[l]     <= 1'b0;
-          lane_capture[l] <= 1'b0;
-          lane_popped[l]  <= 1'b0;
-        end else begin
-          lane_pop[l]     <= due_soon ? !early : flush_soon || stale;
-          lane_capture[l] <= due_soon && due_soon_position != 3'd6;
-          lane_popped[l]  <= lane_pop[l];
-        end
-
-      // lane copies of the check flags
-      (* keep *)
-      always @(posedge clk)
-        if (rst) begin
-          lane_check_trailer[l]       <= 1'b0;
-          lane_check_number[3*l +: 3] <= 3'd7;
-        end else begin
-          lane_check_trailer[l]       <= due_now && due_now_position == 3'd6;
-          lane_check_number[3*l +: 3] <= (due_now && due_now_position != 3'd6) ? due_now_position : 3'd7;
-        end
+      always @(posedge clk) begin
+        lane_pop[l]                 <= lane_due_soon[l] ? !early : lane_flush[l] || stale;
+        lane_capture[l]             <= lane_due_soon[l] && due_position != 3'd6;
+        lane_popped[l]              <= lane_pop[l];
+        lane_check_trailer[l]       <= due_entry == 3'd6;
+        lane_check_number[3*l +: 3] <= due_entry == 3'd6 ? 3'd7 : due_entry;
+      end
 
       // Check of the entry popped when due. A due entry is always popped
       // unless it was known to be early, and then its slot cannot match,
@@ -347,9 +385,9 @@ module regionizer (
       assign object_due[l]  = number != 3'd7;
       assign trailer_hit[l] = lane_check_trailer[l] && trailer_here;
 
-      // Trailer bits 0 used, 1 good, 18 valid. They are used only where
-      // check_trailer is an enable or a last select, which keeps it out of
-      // their logic cones.
+      // Trailer bits 0 used, 1 good, 18 valid. Their flops load in every
+      // cycle and are read only in the apply cycle, which keeps the check
+      // flag out of their logic cones.
       assign trailer_valid[l] = trailer_here && head_trailer[3*l + 2];
       assign trailer_ok[l]    = trailer_here && head_trailer[3*l + 1] && head_trailer[3*l];
 
@@ -474,16 +512,23 @@ module regionizer (
   // Trailers and event results
   // ==========================================================================
 
-  // The trailer results of every lane meet in the check cycle, and the
-  // lanes sit on both die edges. The AND is kept apart per edge and the
-  // per-lane terms are kept at their lanes, so that synthesis does not mix
-  // lanes of both edges or central flops into one LUT, which the placer
-  // would then put on one edge and cross the die twice.
+  // The lanes sit on both die edges. In the check cycle every edge ANDs
+  // its own lanes and every lane judges itself, each into a flop beside
+  // them, so that only flops cross the die to the apply cycle before
+  // region 0. The per-edge AND must not mix lanes of both edges in one
+  // LUT, which the placer would put on one edge and cross the die twice.
   localparam [23:0] LEFT_LANES = 24'h33_303F;   // banks 7 and 6
 
-  (* keep *) wire        left_valid  = &(trailer_valid | ~LEFT_LANES);
-  (* keep *) wire        right_valid = &(trailer_valid | LEFT_LANES);
-  (* keep *) wire [23:0] lane_ok_next = trailer_ok & ~lane_missed;
+  reg        left_valid;
+  reg        right_valid;
+  reg [23:0] lane_ok_next;
+
+  (* keep *)
+  always @(posedge clk) begin
+    left_valid   <= &(trailer_valid | ~LEFT_LANES);
+    right_valid  <= &(trailer_valid | LEFT_LANES);
+    lane_ok_next <= trailer_ok & ~lane_missed;
+  end
 
   wire event_valid_next = collect_valid && !phase_break && left_valid && right_valid;
 
@@ -525,7 +570,7 @@ module regionizer (
           held_drops[24*r +: 24] <= {mu_drops[6*r +: 6], had_drops[6*r +: 6],
                                      em_drops[6*r +: 6], track_drops[6*r +: 6]};
 
-      if (check_trailer) begin
+      if (apply_trailer) begin
         lane_ok         <= lane_ok_next;
         emit_valid      <= event_valid_next;
         trailer_applied <= emit_open;
@@ -556,16 +601,19 @@ module regionizer (
       end
     end
 
-  // The first track of region 0 is judged in the trailer check itself.
+  // The first track of region 0 is judged in the apply cycle itself.
   (* keep *)
-  wire [11:0] track_ok_now   = check_trailer ? lane_ok_next[11:0] : lane_ok[11:0];
-  wire        emit_valid_now = (check_trailer ? event_valid_next : emit_valid) && !phase_break;
+  wire [11:0] track_ok_now   = apply_trailer ? lane_ok_next[11:0] : lane_ok[11:0];
+  wire        emit_valid_now = (apply_trailer ? event_valid_next : emit_valid) && !phase_break;
 
   // ==========================================================================
   // Region memories
   // ==========================================================================
 
-  reg  [2:0]  column_address;
+  // launch pipeline, and the column address that each column takes at start - 1
+  reg  [2:0]  launch_pipe;
+  reg  [1:0]  launch_region;
+  wire [2:0]  column_address = {emit_parity, launch_region};
   wire [10:0] em_invalid, had_invalid;
   wire [3:0]  mu_invalid;
 
@@ -578,6 +626,7 @@ module regionizer (
     .word           (s1_word[64*`PF_EM_LANE0 +: 256]),
     .write_parity   (collect_parity),
     .erase          (at_collect),
+    .read_load      (launch_pipe[2]),
     .read_address   (column_address),
     .lane_ok        (lane_ok[`PF_EM_LANE0 +: 4]),
     .column_word    (rg_em),
@@ -597,6 +646,7 @@ module regionizer (
     .word           (s1_word[64*`PF_HAD_LANE0 +: 256]),
     .write_parity   (collect_parity),
     .erase          (at_collect),
+    .read_load      (launch_pipe[2]),
     .read_address   (column_address),
     .lane_ok        (lane_ok[`PF_HAD_LANE0 +: 4]),
     .column_word    (rg_had),
@@ -616,6 +666,7 @@ module regionizer (
     .word           (s1_word[64*`PF_MU_LANE0 +: 256]),
     .write_parity   (collect_parity),
     .erase          (at_collect),
+    .read_load      (launch_pipe[2]),
     .read_address   (column_address),
     .lane_ok        (lane_ok[`PF_MU_LANE0 +: 4]),
     .column_word    (rg_mu),
@@ -677,8 +728,6 @@ module regionizer (
 
   // launch at start - 4, scan at start - 3, EBR address at start - 2,
   // EBR data at start - 1
-  reg [2:0]  launch_pipe;
-  reg [1:0]  launch_region;
   reg        data_active;
   reg        data_item;
   reg [11:0] data_lane;
@@ -724,7 +773,6 @@ module regionizer (
       em_invalid_q     <= 11'd0;
       had_invalid_q    <= 11'd0;
       mu_invalid_q     <= 4'd0;
-      column_address   <= 3'd0;
       rg_start         <= 1'b0;
       rg_region        <= 2'd0;
       rg_event_valid   <= 1'b0;
@@ -745,7 +793,6 @@ module regionizer (
       if (launch_pipe[2]) begin
         rg_region      <= launch_region;
         rg_event_valid <= emit_valid_now;
-        column_address <= {emit_parity, launch_region};
       end
 
       // track stream
@@ -814,17 +861,86 @@ module regionizer (
         $error("regionizer: region write after region 0 of its event started");
     end
 
+  // The lane copies match the central flags from the first collection
+  // start after a reset or a phase reload.
+  reg copies_settled;
+
+  always @(posedge clk)
+    if (rst || !local_valid || phase_break)
+      copies_settled <= 1'b0;
+    else if (at_collect)
+      copies_settled <= 1'b1;
+
+  integer copy_lane;
+  always @(posedge clk)
+    if (copies_settled && !rst && local_valid && !phase_break)
+      for (copy_lane = 0; copy_lane < 24; copy_lane = copy_lane + 1)
+        if (lane_due_soon[copy_lane] != due_soon ||
+            (due_soon && lane_due_position[3*copy_lane +: 3] != due_soon_position) ||
+            lane_check_trailer[copy_lane] != check_trailer ||
+            lane_check_number[3*copy_lane +: 3] != (check_slot ? check_number : 3'd7))
+          $error("regionizer: schedule flags of lane %0d differ from the central ones", copy_lane);
+
+  // A lane that missed the trailer check of a valid event must not show a
+  // valid trailer before its next slot 0 check. Such a trailer arrived
+  // after its pop, so region 0 used a status that was not final.
+  reg [23:0] trailer_owed;
+  wire [23:0] trailer_late = trailer_owed & trailer_valid;
+
+  always @(posedge clk)
+    if (rst || !local_valid)
+      trailer_owed <= 24'd0;
+    else if (check_trailer && collecting && collect_valid && !phase_break)
+      trailer_owed <= ~trailer_hit;
+    else if (check_slot && check_number == 3'd0)
+      trailer_owed <= 24'd0;
+    else
+      trailer_owed <= trailer_owed & ~trailer_late;
+
+  // A bench that delivers trailers outside the window on purpose sets
+  // +late_trailers, and checks the schedule error of those events instead.
+  reg late_expected;
+  initial late_expected = $test$plusargs("late_trailers");
+
+  integer late_lane;
+  always @(posedge clk)
+    for (late_lane = 0; late_lane < 24; late_lane = late_lane + 1)
+      if (!rst && trailer_late[late_lane] && !late_expected)
+        $error("regionizer: trailer of lane %0d arrived after its pop", late_lane);
+
   // schedule order
   localparam SLOT0_CHECK   = SLOT0_DUE + 1;
   localparam SLOT5_CHECK   = SLOT5_DUE + 1;
   localparam TRAILER_CHECK = TRAILER_DUE + 1;
 
+  // Times in thirds of a nanosecond. A skew-11 frame ends slot k in word
+  // cycle 26 + 16k and its CRC in word cycle 110, and every entry is due
+  // at least 50 ns after that cycle starts.
+`ifdef PF_GRADE7
+  localparam ALGO_THIRDS = 30;
+`else
+  localparam ALGO_THIRDS = 25;
+`endif
+
+  function before_arrival;
+    input integer due;
+    input integer word_cycle;
+    begin
+      before_arrival = due * ALGO_THIRDS < word_cycle * 25 + 150;
+    end
+  endfunction
+
   initial begin
+    if (before_arrival(SLOT0_DUE, 26) || before_arrival(SLOT1_DUE, 42) || before_arrival(SLOT2_DUE, 58) ||
+        before_arrival(SLOT3_DUE, 74) || before_arrival(SLOT4_DUE, 90) || before_arrival(SLOT5_DUE, 106))
+      $error("regionizer: slot due before a skew-11 slot can arrive");
+    if (before_arrival(TRAILER_DUE, 110))
+      $error("regionizer: trailer due before a skew-11 trailer can arrive");
     if (SLOT1_DUE - SLOT0_DUE < 6 || SLOT2_DUE - SLOT1_DUE < 6 || SLOT3_DUE - SLOT2_DUE < 6 ||
         SLOT4_DUE - SLOT3_DUE < 6 || SLOT5_DUE - SLOT4_DUE < 6)
       $error("regionizer: slots due closer than their write steps");
-    if (TRAILER_DUE <= SLOT5_DUE || TRAILER_CHECK != `PF_REGION0_START - 1)
-      $error("regionizer: trailer not checked in the cycle before region 0");
+    if (TRAILER_DUE <= SLOT5_DUE || TRAILER_CHECK + 1 != `PF_REGION0_START - 1)
+      $error("regionizer: trailer results not applied in the cycle before region 0");
     if (COLLECT_START + 5 > SLOT0_CHECK + 2)
       $error("regionizer: erase overlaps the first append");
     if (SLOT5_CHECK + 5 - PERIOD >= COLLECT_START || TRAILER_CHECK - PERIOD >= COLLECT_START ||

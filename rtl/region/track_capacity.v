@@ -40,6 +40,8 @@ module track_capacity (
   // positions one cycle later.
   reg [3:0] count_step;
 
+  // kept apart from the equal steps of the other units, which sit elsewhere
+  (* keep *)
   always @(posedge clk)
     if (rst) begin
       count_step <= 4'd0;
@@ -59,16 +61,20 @@ module track_capacity (
 
   wire [11:0] head = offered[11:0];
 
+  // Members are zero outside a capture, so they are ORed in and only the
+  // rotation waits for the capture, as in region_columns.
+  reg [47:0] offered_member;
+
   integer n;
+  always @(*)
+    for (n = 0; n < 48; n = n + 1)
+      offered_member[12*(n % 4) + n / 4] = member[n];
+
   always @(posedge clk)
-    if (rst) begin
+    if (rst)
       offered <= 48'd0;
-    end else if (capture) begin
-      for (n = 0; n < 48; n = n + 1)
-        offered[12*(n % 4) + n / 4] <= member[n];
-    end else begin
-      offered <= {12'd0, offered[47:12]};
-    end
+    else
+      offered <= offered_member | ({12'd0, offered[47:12]} & {48{!capture}});
 
   // lanes set in each group of three, and below each lane in its group
   wire [7:0] group;   // [2*g +: 2]

@@ -50,16 +50,33 @@ module out_buffer (
 
     assign word_reset = word_rst | word_request | answer_sync[1];
 
+    // ------------------------------------------------------------ write port
+    // The sorter sits in the die centre and every buffer beside its
+    // transmitter, so the write port is registered here before the RAM. The
+    // keep gives each buffer its own copy of the shared tag and slot.
+    reg        write_request;
+    reg [2:0]  write_tag;
+    reg [2:0]  write_slot;
+    reg [63:0] write_data;
+
+    (* keep *)
+    always @(posedge algo_clk) begin
+        write_request <= ob_wr & ~algo_reset;
+        write_tag     <= ob_wr_tag[2:0];
+        write_slot    <= ob_wr_slot;
+        write_data    <= ob_wr_data;
+    end
+
     // ------------------------------------------------------------ payload RAM
-    wire       write_ok    = ob_wr & ~algo_reset & (ob_wr_slot != 3'd7);
-    wire [3:0] write_entry = {ob_wr_tag[0], ob_wr_slot};
+    wire       write_ok    = write_request & ~algo_reset & (write_slot != 3'd7);
+    wire [3:0] write_entry = {write_tag[0], write_slot};
     wire [3:0] read_entry  = {ob_rd_tag[0], ob_rd_slot};
 
     reg [63:0] payload [0:15];
 
     always @(posedge algo_clk)
         if (write_ok)
-            payload[write_entry] <= ob_wr_data;
+            payload[write_entry] <= write_data;
 
     assign ob_rd_data = payload[read_entry];
 
@@ -87,7 +104,7 @@ module out_buffer (
         end else begin
             sequence_pending <= write_ok;
             sequence_entry   <= write_entry;
-            sequence_value   <= {ob_wr_tag[2], ob_wr_tag[2] ^ ob_wr_tag[1]};
+            sequence_value   <= {write_tag[2], write_tag[2] ^ write_tag[1]};
             mark_pending     <= sequence_pending;
             mark_entry       <= sequence_entry;
             if (mark_pending)

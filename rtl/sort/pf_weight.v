@@ -11,6 +11,7 @@ module pf_weight #(
     input  wire              rst,
 
     input  wire              pe_done,
+    input  wire [9:0]        pair_load,     // copies of pe_done, one per pair from pair 1
     input  wire [1:0]        pe_region,
     input  wire              pe_bank,
     input  wire              region0_start,
@@ -83,14 +84,22 @@ module pf_weight #(
 
     // ------------------------------------------------------------ pair queue
     // Pairs 2 to 10 wait in a shift register loaded with pe_done, so the
-    // head holds pair j in cycle j - 1 after pe_done.
-    reg [(PAIRS-2)*2*RECORD-1:0] queue;
+    // head holds pair j in cycle j - 1 after pe_done. Pair 1 and every
+    // queued pair load on their own copy of pe_done, because a single flop
+    // driving more than a thousand flops does not meet timing across the die.
+    reg  [(PAIRS-2)*2*RECORD-1:0] queue;
+    wire [(PAIRS-2)*2*RECORD-1:0] queue_shifted = {{2*RECORD{1'b0}}, queue[(PAIRS-2)*2*RECORD-1:2*RECORD]};
 
-    always @(posedge clk)
-        if (pe_done)
-            queue <= records[4*RECORD +: (PAIRS-2)*2*RECORD];
-        else
-            queue <= {{2*RECORD{1'b0}}, queue[(PAIRS-2)*2*RECORD-1:2*RECORD]};
+    genvar q;
+    generate
+        for (q = 0; q < PAIRS - 2; q = q + 1) begin : queue_pair
+            always @(posedge clk)
+                if (pair_load[q + 1])
+                    queue[q*2*RECORD +: 2*RECORD] <= records[(2*q + 4)*RECORD +: 2*RECORD];
+                else
+                    queue[q*2*RECORD +: 2*RECORD] <= queue_shifted[q*2*RECORD +: 2*RECORD];
+        end
+    endgenerate
 
     // ------------------------------------------------------------ stage 1: index
     // The index of pair 0 is computed in the pe_done cycle and kept in
@@ -99,7 +108,7 @@ module pf_weight #(
     // leading one of its sum in the cycle before its index, then the encode.
     wire [2*RECORD-1:0] first_pair  = records[0 +: 2*RECORD];
     wire [2*RECORD-1:0] second_pair = records[2*RECORD +: 2*RECORD];
-    wire [2*RECORD-1:0] lead_pair   = pe_done ? second_pair : queue[0 +: 2*RECORD];
+    wire [2*RECORD-1:0] lead_pair   = pair_load[0] ? second_pair : queue[0 +: 2*RECORD];
     wire [7:0]          first_x_a, first_x_b;
     wire [7:0]          staged_x_a, staged_x_b;
 

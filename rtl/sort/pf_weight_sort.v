@@ -63,6 +63,7 @@ module pf_weight_sort #(
     reg  [63:0]       engine_ch_word;
     reg               engine_ch_eligible;
     reg               engine_done;
+    reg  [9:0]        engine_pair_load;
     reg  [1:0]        engine_region;
     reg               engine_event_valid;
     reg  [7:0]        engine_tag;
@@ -87,6 +88,20 @@ module pf_weight_sort #(
             engine_ch_strobe <= pe_ch_strobe;
             engine_done      <= pe_done;
         end
+
+    // Ten copies of pe_done for the weighting unit's pair loads, each in a
+    // block of its own, because synthesis merges the bits of one register.
+    genvar copy;
+    generate
+        for (copy = 0; copy < 10; copy = copy + 1) begin : pair_load_copy
+            (* keep *)
+            always @(posedge clk)
+                if (rst)
+                    engine_pair_load[copy] <= 1'b0;
+                else
+                    engine_pair_load[copy] <= pe_done;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         engine_ch_index    <= pe_ch_index;
@@ -122,6 +137,7 @@ module pf_weight_sort #(
         .clk           (clk),
         .rst           (rst),
         .pe_done       (engine_done),
+        .pair_load     (engine_pair_load),
         .pe_region     (engine_region),
         .pe_bank       (engine_bank),
         .region0_start (region0_start),
@@ -177,15 +193,16 @@ module pf_weight_sort #(
 
 `ifndef SYNTHESIS
     // ------------------------------------------------------------ schedule check
-    // The last ranks are written 18 cycles after pe_done and must be in the
-    // buffers 60 cycles after their region start, so pe_done may come at
-    // most 41 cycles after it. The integrated engine gives 40. Region r
+    // The last ranks leave 18 cycles after pe_done, the output buffers
+    // register their write port, and the ranks must be in the buffers 60
+    // cycles after their region start, so pe_done may come at most 40
+    // cycles after it. The integrated engine gives 40. Region r
     // starts at its fixed offset from region 0 of its event, and region 3
     // resolves after region 0 of the next event has started, so the two
     // latest region 0 starts are kept, each with the bank that wt_active
     // offered to the engine in that cycle.
-    localparam LATEST_DONE = 41;
-    localparam LAST_WRITE  = 59;
+    localparam LATEST_DONE = 40;
+    localparam LAST_WRITE  = 58;
 
     function integer region_offset;
         input [1:0] number;

@@ -430,6 +430,11 @@ void run_file(const RegFile& file, const Settings& settings, const Schedule& sch
     context->randReset(settings.initial_state);
     context->fatalOnError(false);
     context->randSeed(int(settings.seed));
+
+    // The edge pass makes trailers late on purpose, and the regionizer's
+    // own late-trailer assertion stands down for it.
+    const char* arguments[] = {"tb_regionizer", "+late_trailers"};
+    context->commandArgs(settings.timing.skew_mode == kSkewEdges ? 2 : 1, arguments);
     auto top = std::make_unique<Vtb_regionizer>(context.get());
 #if VM_TRACE
     std::unique_ptr<VerilatedFstC> trace;
