@@ -695,7 +695,8 @@ event        Tag counter to 8'hFF and MARKER_DELAY to 0. Markers stop
 algorithm    Regionizer, engine, sorter and the write side of the output
              buffers. Events whose regions were in flight go out idle.
 word (bank)  The bank's receivers and transmitters. Their lanes go to SCAN(0),
-             and their output lanes send idle frames until the next marker.
+             and their output lanes send no frame until the next marker and
+             then idle frames (section 4.7).
 lane         That lane only. It goes to SCAN(0). Other lanes are not
              disturbed.
 ============ ================================================================
@@ -732,8 +733,8 @@ reference and the ECP5 LOCK output holds its last state. When no toggle is
 seen for 64 control cycles, every PLL is put in reset and every
 machine-derived domain is held in reset. The release waits for toggles to
 return and for every PLL to lock again, then runs the edge clock start-up
-sequence. The transmitters send idle frames until the next event marker and
-the lanes realign. Clock losses are counted.
+sequence. The transmitters send no frame until the next event marker and
+then idle frames (section 4.7), and the lanes realign. Clock losses are counted.
 
 10 File Formats
 ===============

@@ -698,3 +698,24 @@ only, and every value the checks use comes back in a reply. The first
 request after a receive reset is timed from the documented 1024 + 256
 cycles, which the bench cannot see, so a count that is off by more than two
 cycles shows as a request lost at the first receive cycle.
+
+2 Unit and Block Testbenches
+============================
+
+The blocks are also checked alone, each by a bench of its own. All of them
+run in ``make test``, and each prints ``N passed, M failed`` and exits
+non-zero on a failure. They are listed below.
+
+========================= ===================================== ================================
+Target                    Block and checks                      Description
+========================= ===================================== ================================
+``unit``                  regionizer, engine, weighting and     ``sim/unit/README.rst``
+                          sort against the model's region files
+``unit-eth``              Ethernet MAC and protocol engine      ``sim/eth/README.rst``
+                          against the interface document
+``unit-lane-rx-mem``      input-lane playback and spy memories  ``sim/unit/lane_rx_mem/``
+                          with the word-domain register block
+``control-bench``         register block, bridges and counters  ``sim/ctrl/tb_ctrl_regs.v``
+``clock-benches``         clock and reset unit, event phase     ``sim/prims/run.sh``,
+                          counter, timed lane receiver          ``sim/lane_rx_timed/run.sh``
+========================= ===================================== ================================
