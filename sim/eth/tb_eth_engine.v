@@ -735,6 +735,12 @@ module tb_eth_engine;
             bad = request_word[0][31:16] != 16'h5046 || request_word[0][15:12] != 4'd1 ||
                   request_word[0][11:8] > 4'd1 || extra != 0;
 
+            // a request runs 1 to 255 operations, a status request is its header alone
+            if (request_word[0][11:8] == 4'd0 && request_word[0][7:0] == 8'd0)
+                bad = 1'b1;
+            if (request_word[0][11:8] == 4'd1 && (request_word[0][7:0] != 8'd0 || request_words != 2))
+                bad = 1'b1;
+
             // operation layout and reply size
             position = 2;
             results  = 2;
@@ -1500,6 +1506,17 @@ module tb_eth_engine;
         request_header(4'd0, 8'd1, 32'hA000_000D);
         op_read(32'h0010_0000, 1);
         request(BOARD_MAC, BOARD_IP, 2);
+        end_test;
+
+        begin_test("status request with operations or extra words, request without operations");
+        request_header(4'd1, 8'd1, 32'hA000_000D);
+        board_request;
+        request_header(4'd1, 8'd0, 32'hA000_000D);
+        request_word[2] = 32'h0000_0000;
+        request_words   = 3;
+        board_request;
+        request_header(4'd0, 8'd0, 32'hA000_000D);
+        board_request;
         end_test;
 
         begin_test("request after malformed ones executes with their identifier");
