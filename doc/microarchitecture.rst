@@ -48,7 +48,12 @@ ctrl_regs           rtl/ctrl          control     register bus, domain bridges,
 3 Word Domains
 ==============
 
-The four word domains and their lanes are listed below.
+The four word domains and their lanes are listed below. The table is kept in
+one place, ``rtl/common/lane_map.vh``, as two bits of domain per input and
+output lane and the bank of each domain. The top level, the clock and reset
+unit, the register block and the regionizer derive their lane placement from
+it, and the pin plan generator, the pin check and the top-level bench read
+it as well, so a change of the pin plan is made there alone.
 
 ====== ====== ======= =========================== ====================
 Domain Bank   Side    Input lanes                 Output lanes

@@ -5,18 +5,23 @@
 
 import argparse
 import json
+import os
 import sys
 from pathlib import Path
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tools"))
+import lane_map  # noqa: E402
 
 DEFAULT_IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 PACKAGE = "CABGA381"
 
-# word domains with their bank, input lanes and output lanes
+# word domains with their bank, input lanes and output lanes, from the RTL's table
+RX_DOMAIN, TX_DOMAIN, DOMAIN_BANK = lane_map.load()
 LANE_BANKS = [
-    (7, [0, 1, 2, 3, 4, 5], [0, 1]),
-    (6, [12, 13, 16, 17, 20, 21], [2, 3]),
-    (2, [6, 7, 8, 9, 10, 11], [4, 5]),
-    (3, [14, 15, 18, 19, 22, 23], [6, 7]),
+    (DOMAIN_BANK[domain],
+     [lane for lane in sorted(RX_DOMAIN) if RX_DOMAIN[lane] == domain],
+     [lane for lane in sorted(TX_DOMAIN) if TX_DOMAIN[lane] == domain])
+    for domain in range(4)
 ]
 
 CLOCK_BANK = 3

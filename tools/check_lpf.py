@@ -14,19 +14,14 @@ import json
 import re
 import sys
 
+import lane_map
+
 PACKAGE = "CABGA381"
 
-# word domain banks and their lanes
-RX_BANK = {}
-for lane in range(0, 6):
-    RX_BANK[lane] = 7
-for lane in range(6, 12):
-    RX_BANK[lane] = 2
-for lane in (12, 13, 16, 17, 20, 21):
-    RX_BANK[lane] = 6
-for lane in (14, 15, 18, 19, 22, 23):
-    RX_BANK[lane] = 3
-TX_BANK = {0: 7, 1: 7, 2: 6, 3: 6, 4: 2, 5: 2, 6: 3, 7: 3}
+# bank of every lane, from the word-domain table of the RTL
+RX_DOMAIN, TX_DOMAIN, DOMAIN_BANK = lane_map.load()
+RX_BANK = {lane: DOMAIN_BANK[domain] for lane, domain in RX_DOMAIN.items()}
+TX_BANK = {lane: DOMAIN_BANK[domain] for lane, domain in TX_DOMAIN.items()}
 
 LVDS_BANKS = {2, 3, 6, 7}
 ETHERNET_PORTS = ["rgmii_rxc", "rgmii_rx_ctl", "rgmii_txc", "rgmii_tx_ctl", "mdc", "mdio",

@@ -2,6 +2,8 @@
 // clock_reset.v : PLLs, edge clocks, domain resets and event marker
 // ============================================================================
 
+`include "lane_map.vh"
+
 module clock_reset (
     input  wire        machine_clk,
     input  wire        event_marker,
@@ -388,15 +390,10 @@ module clock_reset (
     // word domain of each input lane
     function [1:0] lane_bank;
         input integer lane;
+        reg [47:0] domains;
         begin
-            if (lane < 6)
-                lane_bank = 2'd0;
-            else if (lane < 12)
-                lane_bank = 2'd2;
-            else if (lane % 4 < 2)
-                lane_bank = 2'd1;
-            else
-                lane_bank = 2'd3;
+            domains   = `PF_RX_DOMAINS;
+            lane_bank = domains[2 * lane +: 2];
         end
     endfunction
 

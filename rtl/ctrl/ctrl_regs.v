@@ -4,6 +4,7 @@
 
 `include "pf_params.vh"
 `include "ctrl_codes.vh"
+`include "lane_map.vh"
 
 module ctrl_regs #(
     parameter [31:0] BUILD_ID    = 32'h0000_0000,
@@ -133,25 +134,36 @@ module ctrl_regs #(
     // word domain of input lane l, and its position there
     function [1:0] rx_domain;
         input [4:0] lane;
+        reg [47:0] domains;
         begin
-            if (lane < 5'd6)
-                rx_domain = 2'd0;
-            else if (lane < 5'd12)
-                rx_domain = 2'd2;
-            else
-                rx_domain = lane[1] ? 2'd3 : 2'd1;
+            domains   = `PF_RX_DOMAINS;
+            rx_domain = domains[2 * lane +: 2];
         end
     endfunction
+
+    function [71:0] position_table;
+        input integer unused;
+        integer lane;
+        integer other;
+        integer count;
+        begin
+            position_table = 72'd0;
+            for (lane = 0; lane < 24; lane = lane + 1) begin
+                count = 0;
+                for (other = 0; other < lane; other = other + 1)
+                    if (rx_domain(other[4:0]) == rx_domain(lane[4:0]))
+                        count = count + 1;
+                position_table[3 * lane +: 3] = count[2:0];
+            end
+        end
+    endfunction
+
+    localparam [71:0] RX_POSITIONS = position_table(0);
 
     function [2:0] rx_position;
         input [4:0] lane;
         begin
-            if (lane < 5'd6)
-                rx_position = lane[2:0];
-            else if (lane < 5'd12)
-                rx_position = lane[2:0] - 3'd6;
-            else
-                rx_position = {lane[3:2] - 2'd3, lane[0]};
+            rx_position = RX_POSITIONS[3 * lane +: 3];
         end
     endfunction
 
@@ -159,13 +171,17 @@ module ctrl_regs #(
     function integer input_lane;
         input integer domain;
         input integer position;
+        integer lane;
+        integer count;
         begin
-            case (domain)
-            0:       input_lane = position;
-            2:       input_lane = 6 + position;
-            1:       input_lane = 12 + 4 * (position / 2) + position % 2;
-            default: input_lane = 14 + 4 * (position / 2) + position % 2;
-            endcase
+            input_lane = 0;
+            count      = 0;
+            for (lane = 0; lane < 24; lane = lane + 1)
+                if ({30'd0, rx_domain(lane[4:0])} == domain) begin
+                    if (count == position)
+                        input_lane = lane;
+                    count = count + 1;
+                end
         end
     endfunction
 

@@ -3,6 +3,7 @@
 // ============================================================================
 
 `include "pf_params.vh"
+`include "lane_map.vh"
 
 `default_nettype none
 
@@ -517,7 +518,19 @@ module regionizer (
   // them, so that only flops cross the die to the apply cycle before
   // region 0. The per-edge AND must not mix lanes of both edges in one
   // LUT, which the placer would put on one edge and cross the die twice.
-  localparam [23:0] LEFT_LANES = 24'h33_303F;   // banks 7 and 6
+  // lanes of the left banks, word domains 0 and 1
+  function [23:0] left_table;
+    input integer unused;
+    integer index;
+    reg [47:0] domains;
+    begin
+      domains = `PF_RX_DOMAINS;
+      for (index = 0; index < 24; index = index + 1)
+        left_table[index] = !domains[2 * index + 1];
+    end
+  endfunction
+
+  localparam [23:0] LEFT_LANES = left_table(0);
 
   reg        left_valid;
   reg        right_valid;

@@ -3,6 +3,7 @@
 // ============================================================================
 
 `include "pf_params.vh"
+`include "lane_map.vh"
 
 module pfcorr_top #(
     parameter         WEIGHT_FILE      = "tables/weights_default.hex",
@@ -25,17 +26,13 @@ module pfcorr_top #(
     output wire        phy_reset_n
 );
 
-    // word domain of each input lane: W0 lanes 0-5, W1 12,13,16,17,20,21,
-    // W2 lanes 6-11, W3 14,15,18,19,22,23
+    // word domain of each input lane
     function integer rx_domain;
         input integer lane;
+        reg [47:0] domains;
         begin
-            if (lane < 6)
-                rx_domain = 0;
-            else if (lane < 12)
-                rx_domain = 2;
-            else
-                rx_domain = (((lane >> 1) % 2) == 1) ? 3 : 1;
+            domains   = `PF_RX_DOMAINS;
+            rx_domain = {30'd0, domains[2 * lane +: 2]};
         end
     endfunction
 

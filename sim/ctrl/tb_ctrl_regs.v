@@ -3,6 +3,7 @@
 // ============================================================================
 
 `timescale 1ns / 1ps
+`include "lane_map.vh"
 
 module tb_ctrl_regs;
 
@@ -66,10 +67,10 @@ module tb_ctrl_regs;
     // placement of input lanes in the word domains
     function integer domain_of;
         input integer lane;
+        reg [47:0] domains;
         begin
-            if (lane < 6)       domain_of = 0;
-            else if (lane < 12) domain_of = 2;
-            else                domain_of = ((lane - 12) % 4 < 2) ? 1 : 3;
+            domains   = `PF_RX_DOMAINS;
+            domain_of = domains[2 * lane +: 2];
         end
     endfunction
 

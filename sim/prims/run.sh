@@ -25,28 +25,28 @@ run() {
 }
 
 # ---------------------------------------------------------------- Icarus
-iverilog -g2012 -Wall -Wno-timescale -o "$out/tb_event_phase.vvp" \
+iverilog -g2012 -Wall -Wno-timescale -I rtl/common -o "$out/tb_event_phase.vvp" \
     sim/prims/tb_event_phase.v rtl/clk/event_phase.v
 run event_phase vvp -n "$out/tb_event_phase.vvp"
 
-iverilog -g2012 -Wall -Wno-timescale -o "$out/tb_clock_reset.vvp" \
+iverilog -g2012 -Wall -Wno-timescale -I rtl/common -o "$out/tb_clock_reset.vvp" \
     sim/prims/tb_clock_reset.v $clock_sources
 run clock_reset_grade8 vvp -n "$out/tb_clock_reset.vvp"
 
-iverilog -g2012 -Wall -Wno-timescale -DPF_GRADE7 -o "$out/tb_clock_reset_grade7.vvp" \
+iverilog -g2012 -Wall -Wno-timescale -I rtl/common -DPF_GRADE7 -o "$out/tb_clock_reset_grade7.vvp" \
     sim/prims/tb_clock_reset.v $clock_sources
 run clock_reset_grade7 vvp -n "$out/tb_clock_reset_grade7.vvp"
 
 # ---------------------------------------------------------------- Verilator
 # the primitive models schedule their clocks, so --timing is required
-verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Irtl/common \
     --top-module tb_clock_reset -Mdir "$out/verilator" \
     sim/prims/tb_clock_reset.v $clock_sources > "$out/verilator_build.log" 2>&1
 run clock_reset_verilator "$out/verilator/Vtb_clock_reset"
 
 # ---------------------------------------------------------------- lint
 lint_rtl() {
-    verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module clock_reset $clock_sources &&
+    verilator --lint-only -Wall --timing --timescale 1ps/1ps -Irtl/common --top-module clock_reset $clock_sources &&
     verilator --lint-only -Wall --top-module event_phase rtl/clk/event_phase.v &&
     verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module lane_in_phy \
         rtl/io/lane_in_phy.v sim/prims/DELAYF.v sim/prims/IDDRX2F.v &&

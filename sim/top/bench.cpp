@@ -8,9 +8,11 @@
 #include <chrono>
 #include <cmath>
 #include <cstdio>
+#include <cstdlib>
 #include <fstream>
 #include <map>
 #include <sstream>
+#include <string>
 
 #include "Vpfcorr_top.h"
 #include "verilated.h"
@@ -23,11 +25,54 @@ using TraceFile = VerilatedFstC;
 using TraceFile = VerilatedVcdC;
 #endif
 
+#ifndef TB_ROOT
+#define TB_ROOT "."
+#endif
+
 namespace tb {
 
 // ============================================================================
 // Grades and helpers
 // ============================================================================
+
+// The word domains of the input lanes are read once from the RTL's own table,
+// so the bench cannot disagree with the image about them.
+int bankOfLane(int lane)
+{
+    static int domains[24];
+    static bool loaded = false;
+    if (!loaded) {
+        std::string path = std::string(TB_ROOT) + "/rtl/common/lane_map.vh";
+        std::ifstream file(path);
+        std::string line;
+        bool found = false;
+        while (std::getline(file, line)) {
+            std::istringstream words(line);
+            std::string define, name, value;
+            words >> define >> name >> value;
+            if (define != "`define" || name != "PF_RX_DOMAINS")
+                continue;
+            size_t quote = value.find("'h");
+            if (quote == std::string::npos)
+                break;
+            std::string digits;
+            for (char c : value.substr(quote + 2))
+                if (c != '_')
+                    digits += c;
+            unsigned long long table = std::stoull(digits, nullptr, 16);
+            for (int index = 0; index < 24; index++)
+                domains[index] = int((table >> (2 * index)) & 3);
+            found = true;
+            break;
+        }
+        if (!found) {
+            std::fprintf(stderr, "bench: no PF_RX_DOMAINS in %s\n", path.c_str());
+            std::exit(1);
+        }
+        loaded = true;
+    }
+    return domains[lane];
+}
 
 Grade gradeOf(int number)
 {

@@ -60,12 +60,8 @@ constexpr int kFrameToPhaseZeroBits = 4;
 constexpr int kDesignStartBits[] = {28, 30, 32};
 constexpr int kWordBanks = 4;
 
-// word domain of an input lane (W0 lanes 0-5, W1 12, 13, 16, 17, 20, 21,
-// W2 lanes 6-11, W3 the rest)
-inline int bankOfLane(int lane)
-{
-    return lane < 6 ? 0 : lane < 12 ? 2 : (lane % 4 < 2 ? 1 : 3);
-}
+// word domain of an input lane, from rtl/common/lane_map.vh
+int bankOfLane(int lane);
 
 struct Grade {
     int number          = 8;
