@@ -203,7 +203,12 @@ def apply(row, root):
         lines = handle.read().split("\n")
     index = int(row["line"]) - 1
     if index >= len(lines) or digest(lines[index]) != row["digest"]:
-        return "line gone"
+        # A line moved by edits above it is still the drawn line, provided
+        # its text occurs exactly once in the file.
+        moved = [number for number, text in enumerate(lines) if digest(text) == row["digest"]]
+        if len(moved) != 1:
+            return "line gone"
+        index = moved[0]
     mutated = OPERATORS[row["operator"]](lines[index])
     if mutated in (None, lines[index]):
         return "operator no longer applies"
