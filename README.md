@@ -115,9 +115,11 @@ Each item says what is missing or failing and why.
    algorithm clock (89.3 and 98.4 MHz against 100), the word clocks (76.8 to
    109.3 MHz against 120) and the control clock (93.9 and 102.0 MHz against
    125) on both seeds, for the reasons of item 1 (`runs/pnr_complete.md`).
-   The grade 7
-   image keeps the same logic and is not grown, so it follows the grade 8
-   fixes.
+   The grade 7 image keeps the same logic and is not grown, so it follows the
+   grade 8 fixes. In the runs without the control plane, the grade 7 word
+   clocks missed on a lane FIFO's write enable that reaches its LUT RAM
+   beside the regionizer across the die; the FIFO's write port is not yet
+   registered.
 3. **Units over their LUT estimates.** Per unit in the routed complete image
    (`runs/pnr_complete.md`, seed 1): receivers with their FIFOs and memories
    15,791 LUT sites (estimate 6,000), linking array with the pileup sums and
@@ -161,3 +163,9 @@ Each item says what is missing or failing and why.
     sees a late receive-reset release only from the eighth receive clock on.
     A lane reset during a lane-memory access ends in TIMEOUT, not RESET
     (interface section 6).
+12. **Main-path paths left without a fix.** The track capacity prefix count
+    crosses the die (up to 8.7 ns) with no spare cycle, since slot 5 already
+    sits at the 50 ns limit on grade 8, and the scanner's address to the
+    track-store EBR takes 8.4 to 8.8 ns. A registered address cost the
+    regionizer its out-of-context margin (144 to 150 MHz) and was taken out;
+    both wait for the floorplan or for one more cycle before region 0.
