@@ -136,18 +136,17 @@ is handed to the protocol engine without its FCS, and counted in RX_FRAMES
 when the engine takes its last byte. RX_ER while RX_DV is low (false
 carrier) is ignored and not counted.
 
-==== ==================================================== ================
+==== ==================================================== =================
 Step Check                                                Counter if failed
-==== ==================================================== ================
-1    RX_DV rises on one to seven bytes of 8'h55       RX_PHY_ERRORS
-     followed by 8'hD5, and RX_ER is clear while RX_DV
-     is high
+==== ==================================================== =================
+1    RX_DV rises on one to seven bytes of 8'h55 followed  RX_PHY_ERRORS
+     by 8'hD5, and RX_ER is clear while RX_DV is high
 2    at least 64 bytes                                    RX_RUNTS
 3    at most 1518 bytes                                   RX_OVERSIZE
 4    FCS correct                                          RX_FCS_ERRORS
 5    room in the frame FIFO for each byte as it arrives,  RX_OVERFLOWS
      judged against what the protocol engine has read
-==== ==================================================== ================
+==== ==================================================== =================
 
 The protocol engine then looks at the frame, as listed below. A frame that
 is not answered is counted once under the first reason that applies.
@@ -156,7 +155,7 @@ is not answered is counted once under the first reason that applies.
 Frame                                                        Outcome
 ============================================================ ===================
 destination neither the board's MAC address nor broadcast    RX_ADDRESS_DROPS
-broadcast, and not an ARP request as defined two rows below RX_ADDRESS_DROPS
+broadcast, and not an ARP request as defined below           RX_ADDRESS_DROPS
 EtherType other than 16'h0806 (ARP) and 16'h0800 (IPv4)      RX_PROTOCOL_DROPS
 ARP request (hardware type 1, protocol 16'h0800, lengths 6   ARP reply, counted
 and 4, operation 1) for the board's IP address               in ARP_REPLIES
@@ -164,7 +163,7 @@ any other ARP frame                                          RX_PROTOCOL_DROPS
 IPv4 with version not 4, header length not 5 words, header   RX_IP_ERRORS
 checksum wrong, total length below 28 or beyond the frame,
 more-fragments flag set or fragment offset not 0
-IPv4 to another destination address                         RX_IP_ADDRESS_DROPS
+IPv4 to another destination address                          RX_IP_ADDRESS_DROPS
 IPv4 protocol other than 1 (ICMP) and 17 (UDP)               RX_PROTOCOL_DROPS
 ICMP echo request (type 8, code 0) with a correct ICMP       echo reply, counted
 checksum                                                     in ICMP_REPLIES
