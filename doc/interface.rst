@@ -338,6 +338,11 @@ domain half may still hold the old request. Timeouts arise only from a stopped
 domain clock that is not announced as a hold, since every wait inside a
 domain is bounded well below this limit.
 
+The control half takes the address, write flag and write data on its start
+alone, which the bus sequencer gives only while every bridge is idle. The
+domain half registers the counter clear it gives its domain's counters, so a
+clear reaches them one domain cycle after the bridge half sees it.
+
 The edge detector of the domain half leaves reset as if the request were
 already seen, so a request that is still high across a domain reset is never
 executed twice. A control reset resets both halves. The domain halves stay in
@@ -978,7 +983,8 @@ frame FIFO write pointer           Ethernet receive control          Gray code, 
                                                                      a copy that follows the end of the
                                                                      last good frame one step per
                                                                      receive cycle
-frame FIFO read pointer            control          Ethernet receive Gray code, two-flop synchronizer
+frame FIFO read pointer            control          Ethernet receive Gray code, two-flop synchronizer,
+                                                                     decoded in two registered steps
 receive reset                      control          Ethernet receive asserted at once, released through
                                                                      a two-flop synchronizer
 ================================== ================ ================ ==================================

@@ -83,7 +83,15 @@ phase_error       out   1         one-cycle pulse, marker more than ±1 off
 ================= ===== ========= =================================================
 
 The toggle passes a two-flop synchronizer, and ``marker_tag`` is sampled on
-the synchronized edge. Phase reads 0 while phase_valid is low. It is stable for 36 machine cycles after the toggle.
+the synchronized edge. Phase reads 0 while phase_valid is low. The tag is
+stable for 36 machine cycles after the toggle.
+
+The counter keeps its own flags for phases PERIOD−2, PERIOD−1 and 0, each
+set one cycle ahead, and judges the marker and enables the tag from them
+alone. The marker check and the tag's enable are then one gate from
+flip-flops and share no decode with the units that compare the phase, which
+the placer may put anywhere in the domain. The path from ``marker_tag`` to
+the tag flops is bounded by one word period in the clock-crossing check.
 
 5 Lane FIFO
 ===========
@@ -218,7 +226,10 @@ rg_start, and the buffer writes it one cycle later.
 Each output lane has an ``out_buffer`` in LUT RAM. It holds two events,
 selected by the tag's bit 0, each with one header record and six slots. The
 write port is registered inside the buffer, because the sorter sits in the
-die centre and every buffer beside its transmitter.
+die centre and every buffer beside its transmitter. The RAM's write enable
+is a flop of its own as well; it does not see a reset that starts in the
+write cycle, but a payload written then is never marked present, because the
+reset clears the written flags and the sequence number's write.
 
 Every slot and the header record carry a two-bit gray sequence number,
 ``gray(tag[2:1])``, in a register beside the RAM. The algorithm side writes

@@ -28,21 +28,33 @@ module event_phase #(
 
     wire marker = toggle_sync[2] ^ toggle_sync[1];
 
-    // ---------------------------------------------------------------- marker check
-    // A marker means phase 0 in the next cycle. One cycle either way is
-    // accepted without touching the counter.
-    wire at_last  = phase == LAST;
-    wire on_time  = at_last || phase == 9'd0 || phase == LAST - 9'd1;
+    // ---------------------------------------------------------------- phase flags
+    // The counter keeps its own flags for phases LAST - 1, LAST and 0, set a
+    // cycle ahead, so that the marker check and the tag enable are one gate
+    // from flip-flops and share no decode with the users of the phase. The
+    // tag is taken from the event clock domain in this cycle, and the path
+    // into it is bounded by one word period.
+    reg at_before;    // phase == LAST - 1
+    reg at_last;      // phase == LAST
+    reg at_zero;      // phase == 0
+
+    wire on_time = at_last | at_zero | at_before;
+    wire reload  = marker & (~phase_valid | ~on_time);
 
     initial begin
         phase       = 9'd0;
         phase_valid = 1'b0;
         tag         = 8'd0;
         phase_error = 1'b0;
+        at_before   = 1'b0;
+        at_last     = 1'b0;
+        at_zero     = 1'b1;
     end
 
-    // The tag steps with the counter. An accepted marker on or after
-    // phase 0 also rewrites it, and an early one leaves it to the step.
+    // A marker means phase 0 in the next cycle. One cycle either way is
+    // accepted without touching the counter. The tag steps with the
+    // counter. An accepted marker on or after phase 0 also rewrites it, and
+    // an early one leaves it to the step.
     always @(posedge clk) begin
         phase_error <= 1'b0;
 
@@ -50,15 +62,22 @@ module event_phase #(
             phase       <= 9'd0;
             phase_valid <= 1'b0;
             tag         <= 8'd0;
-        end else if (marker && (!phase_valid || !on_time)) begin
-            phase       <= 9'd0;
+            at_before   <= 1'b0;
+            at_last     <= 1'b0;
+            at_zero     <= 1'b1;
+        end else if (reload) begin
+            // phase 0 with its flags in the next cycle
+            {phase, at_before, at_last, at_zero} <= {9'd0, 3'b001};
             phase_valid <= 1'b1;
             tag         <= marker_tag;
             phase_error <= phase_valid;
         end else if (phase_valid) begin
-            phase <= at_last ? 9'd0 : phase + 9'd1;
+            phase     <= at_last ? 9'd0 : phase + 9'd1;
+            at_before <= ~at_last & (phase == LAST - 9'd2);
+            at_last   <= at_before;
+            at_zero   <= at_last;
 
-            if (marker && phase != LAST - 9'd1)
+            if (marker && !at_before)
                 tag <= marker_tag;
             else if (at_last)
                 tag <= tag + 8'd1;

@@ -71,6 +71,16 @@ module ctrl_bridge (
     // with any code but OK, so the answers of all bridges can be ORed. The
     // timeout count belongs to the bus sequencer, which runs one access at
     // a time.
+    // The bus sequencer starts a bridge only when every bridge is idle, so
+    // the access is taken on start alone. The enable of these 49 flops is
+    // then the start flop itself and shares no gate with the state logic.
+    always @(posedge clk_ctrl)
+        if (start) begin
+            we_ctrl    <= start_we;
+            addr_ctrl  <= start_addr;
+            wdata_ctrl <= start_wdata;
+        end
+
     always @(posedge clk_ctrl) begin
         done       <= 1'b0;
         done_code  <= `CODE_OK;
@@ -88,9 +98,6 @@ module ctrl_bridge (
             case (state)
             IDLE:
                 if (start) begin
-                    we_ctrl    <= start_we;
-                    addr_ctrl  <= start_addr;
-                    wdata_ctrl <= start_wdata;
                     if (known_reset) begin
                         done_code <= `CODE_RESET;
                         done      <= 1'b1;
@@ -212,6 +219,15 @@ module ctrl_bridge (
         end
     end
 
-    assign counter_clear = half_reset || (clear_sync != clear_last);
+    // The clear is registered, because the counters it resets sit with the
+    // domain's registers and may be placed away from this half.
+    reg clear_dom;
+
+    initial clear_dom = 1'b1;
+
+    always @(posedge clk_dom)
+        clear_dom <= half_reset || (clear_sync != clear_last);
+
+    assign counter_clear = clear_dom;
 
 endmodule

@@ -40,6 +40,28 @@ module eth_rx_fifo (
         end
     endfunction
 
+    // the high seven bits of a pointer decoded, the low six left in Gray code
+    function [12:0] start_gray;
+        input [12:0] gray;
+        integer      index;
+        begin
+            start_gray = gray;
+            for (index = 11; index >= 6; index = index - 1)
+                start_gray[index] = start_gray[index + 1] ^ gray[index];
+        end
+    endfunction
+
+    // the low six bits of a pointer whose high seven are already binary
+    function [12:0] finish_gray;
+        input [12:0] half;
+        integer      index;
+        begin
+            finish_gray[12:6] = half[12:6];
+            for (index = 5; index >= 0; index = index - 1)
+                finish_gray[index] = finish_gray[index + 1] ^ half[index];
+        end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Storage
     // ------------------------------------------------------------------------
@@ -163,8 +185,14 @@ module eth_rx_fifo (
     wire wr_full = storage_write ? !wr_room_after_write : !wr_room;
     wire wr_fits = !wr_overflowed && !wr_full;
 
+    // The read pointer is decoded from Gray code in two steps of at most
+    // seven bits each, so it is seen a cycle later, which only leaves the
+    // room smaller for that cycle.
+    reg  [12:0] rd_half;
+
     always @(posedge wr_clk) begin
-        rd_seen             <= from_gray(rd_gray_sync);
+        rd_half             <= start_gray(rd_gray_sync);
+        rd_seen             <= finish_gray(rd_half);
         wr_room_after_write <= wr_used < 13'd4095;
         wr_room             <= wr_used < 13'd4096;
         storage_data        <= {fifo_end, fifo_byte};

@@ -36,12 +36,16 @@ module mdio_master (
 
     assign mdio = drive ? mdio_out : 1'bz;
 
-    wire period_end = cycle == PERIOD_CYCLES - 6'd1;
+    // period_end marks the last cycle of an mdc period. It is set a cycle
+    // ahead, so the frame shift and its loads start from a flop.
+    reg period_end;
 
     // The input is taken two cycles after mdc rises, which through the
     // synchronizer is the pin level at the rising edge.
     always @(posedge clk) begin
         mdio_sync <= {mdio_sync[0], mdio};
+
+        period_end <= 1'b0;
 
         if (rst) begin
             mdio_busy        <= 1'b0;
@@ -64,7 +68,8 @@ module mdio_master (
                     mdio_rdata_valid <= 1'b0;
             end
         end else begin
-            cycle <= period_end ? 6'd0 : cycle + 6'd1;
+            cycle      <= period_end ? 6'd0 : cycle + 6'd1;
+            period_end <= !period_end && cycle == PERIOD_CYCLES - 6'd2;
 
             if (cycle == RISE_CYCLE)
                 mdc <= 1'b1;

@@ -121,18 +121,20 @@ module lane_mem (
             play_word <= lane_read;
     end
 
-    wire play_start = play_frame_end & play_on & ~play_active;
-    wire play_load  = play_active & (play_count == 3'd7);
+    wire play_load = play_active & (play_count == 3'd7);
 
     // play_address is the word in play_shift and play_fetch the word after
-    // it. LAST is taken whenever the loop starts again at word 0.
+    // it. LAST is taken whenever the loop starts again at word 0. While
+    // playback is idle the loop is held at its start, with word 0 in
+    // play_shift, so the frame end only sets play_active and its path from
+    // the lane's frame timing ends in one flop.
     always @(posedge clk) begin
         if (rst)
             play_active <= 1'b0;
         else if (play_frame_end)
             play_active <= play_on;
 
-        if (play_start) begin
+        if (!play_active) begin
             play_count   <= 3'd0;
             play_address <= 9'd0;
             play_stop    <= play_last_local;
@@ -145,7 +147,7 @@ module lane_mem (
             end
         end
 
-        if (play_start || play_load)
+        if (!play_active || play_load)
             play_shift <= play_word;
         else
             play_shift <= {play_shift[27:0], 4'h0};

@@ -55,6 +55,7 @@ module out_buffer (
     // transmitter, so the write port is registered here before the RAM. The
     // keep gives each buffer its own copy of the shared tag and slot.
     reg        write_request;
+    reg        write_enable;
     reg [2:0]  write_tag;
     reg [2:0]  write_slot;
     reg [63:0] write_data;
@@ -62,12 +63,16 @@ module out_buffer (
     (* keep *)
     always @(posedge algo_clk) begin
         write_request <= ob_wr & ~algo_reset;
+        write_enable  <= ob_wr & ~algo_reset & (ob_wr_slot != 3'd7);
         write_tag     <= ob_wr_tag[2:0];
         write_slot    <= ob_wr_slot;
         write_data    <= ob_wr_data;
     end
 
     // ------------------------------------------------------------ payload RAM
+    // The RAM's write enable is a flop of its own. It misses the reset of
+    // the write cycle, which write_ok keeps: a payload written then is never
+    // marked, because the reset also clears the sequence and written flags.
     wire       write_ok    = write_request & ~algo_reset & (write_slot != 3'd7);
     wire [3:0] write_entry = {write_tag[0], write_slot};
     wire [3:0] read_entry  = {ob_rd_tag[0], ob_rd_slot};
@@ -75,7 +80,7 @@ module out_buffer (
     reg [63:0] payload [0:15];
 
     always @(posedge algo_clk)
-        if (write_ok)
+        if (write_enable)
             payload[write_entry] <= write_data;
 
     assign ob_rd_data = payload[read_entry];
