@@ -117,9 +117,15 @@ ifeq ($(EXPLORE),1)
   PNR_EXPLORE  := --timing-allow-fail
 endif
 
-$(PNR_DIR)/s%/routed.json: $(SYNTH_DIR)/$(TOP).json $(LPF)
+# The floorplan keeps the word domains' logic beside their banks and the
+# control plane beside the RGMII pins (pnr/floorplan.py). FLOORPLAN= places
+# without it.
+FLOORPLAN ?= pnr/floorplan.py
+
+$(PNR_DIR)/s%/routed.json: $(SYNTH_DIR)/$(TOP).json $(LPF) $(FLOORPLAN) tools/lane_map.py
 	mkdir -p $(dir $@)
 	nextpnr-ecp5 --85k --package CABGA381 --speed $(GRADE) --placer static --seed $* $(PNR_EXPLORE) \
+	    $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
 	    --json $< --lpf $(LPF) --write $@.tmp --textcfg $(dir $@)$(TOP).config \
 	    --report $(dir $@)report.json --detailed-timing-report \
 	    --placed-svg $(dir $@)placed.svg --log $(dir $@)nextpnr.log > /dev/null 2>&1; \

@@ -279,3 +279,22 @@ Units give counter increments as one-cycle pulses in their own clock, except
 the regionizer, which gives the drops and invalidations of each region as
 counts once per region and event. The register block counts them and
 crosses them into the control domain.
+
+11 Floorplan
+============
+
+The receivers' falling-edge MOVE flops and the gates that drive the DELAYF
+MOVE inputs have half a word cycle from flop to pad. ``pnr/floorplan.py``
+runs in nextpnr-ecp5 after packing and fixes these two cells of every lane
+in the logic tile at the die edge in the row of the lane's pad (column 2 on
+the left side, 124 on the right), or the nearest free row. Lanes of one word
+domain whose pads share a row share a tile, since the flip-flops of a tile
+share one clock and one clock edge. The script reads the lane table of
+section 3 and the pads from the pin plan, so the sites follow a change of
+either. The placer is free everywhere else.
+
+Region constraints were tried for the word domains' logic, the control plane
+and the MOVE cells, and dropped: the static placer's global step does not
+see regions, and its legalizer, which moves every constrained cell into its
+region by a search outwards from the solver's location, had not finished
+after 16 minutes on any seed.

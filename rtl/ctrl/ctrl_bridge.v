@@ -199,12 +199,8 @@ module ctrl_bridge (
             ready_dom <= 1'b1;
             req_last  <= req_sync;
 
-            // addr_ctrl, we_ctrl and wdata_ctrl are stable while req is high
             if (req_sync && !req_last && !busy_dom && !ack_dom) begin
                 lb_req   <= 1'b1;
-                lb_we    <= we_ctrl;
-                lb_addr  <= addr_ctrl;
-                lb_wdata <= wdata_ctrl;
                 busy_dom <= 1'b1;
             end
 
@@ -218,6 +214,17 @@ module ctrl_bridge (
             end
         end
     end
+
+    // addr_ctrl, we_ctrl and wdata_ctrl are stable while req is high. They
+    // are taken on every rising request, which comes only while the domain
+    // half is idle or in reset, so the enable of these 49 flops is one gate
+    // from two flops and leaves the domain reset out.
+    always @(posedge clk_dom)
+        if (req_sync && !req_last) begin
+            lb_we    <= we_ctrl;
+            lb_addr  <= addr_ctrl;
+            lb_wdata <= wdata_ctrl;
+        end
 
     // The clear is registered, because the counters it resets sit with the
     // domain's registers and may be placed away from this half.

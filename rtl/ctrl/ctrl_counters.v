@@ -72,45 +72,62 @@ module ctrl_counters #(
 
     // ---------------------------------------------------------------- visit
 
-    // The stage registers are zeroed while a clear sweeps, so the sweep
-    // writes 0 through the adder. The amount is clamped to the room left
-    // below 32'hFFFF_FFFF before the add, which keeps the carry out unused.
+    // The visit runs in three cycles: the entry at the pointer is fetched
+    // from the RAM, then the amount to add is clamped to the room left below
+    // 32'hFFFF_FFFF, then the sum is written back, so the carry out stays
+    // unused and no cycle holds both the RAM read and the adder. An entry is
+    // visited again after COUNT cycles, long after its write. The fetch is
+    // zeroed while a clear sweeps, so the sweep writes 0 through the adder.
+    reg  [INDEX-1:0]   fetch_index;
+    reg  [31:0]        fetch_value;
+    reg  [PENDING-1:0] fetch_taken;
+    reg                fetch_valid;
+    reg                fetch_zero;
+
     reg  [INDEX-1:0]   stage_index;
     reg  [31:0]        stage_value;
-    reg  [PENDING-1:0] stage_taken;
-    reg                stage_high;
+    reg  [PENDING-1:0] stage_added;
     reg                stage_valid;
     reg                stage_zero;
 
     wire [31:0]        entry;
-    wire [PENDING-1:0] room  = ~stage_value[PENDING-1:0];
-    wire [PENDING-1:0] added = (stage_high && stage_taken > room) ? room : stage_taken;
-    wire [31:0]        next  = stage_value + {{(32-PENDING){1'b0}}, added};
+    wire [PENDING-1:0] room  = ~fetch_value[PENDING-1:0];
+    wire               high  = &fetch_value[31:PENDING];
+    wire [31:0]        next  = stage_value + {{(32-PENDING){1'b0}}, stage_added};
 
     always @(posedge clk) begin
         if (rst || clear) begin
             pointer     <= {INDEX{1'b0}};
             sweeping    <= 1'b1;
+            fetch_valid <= 1'b0;
             stage_valid <= 1'b0;
         end else begin
             pointer     <= wrap ? {INDEX{1'b0}} : pointer + 1'b1;
-            stage_valid <= 1'b1;
+            fetch_valid <= 1'b1;
+            stage_valid <= fetch_valid;
             if (pointer == LAST[INDEX-1:0])
                 sweeping <= 1'b0;
         end
 
-        stage_index <= pointer;
-        stage_zero  <= rst || clear || sweeping;
+        fetch_index <= pointer;
+        fetch_zero  <= rst || clear || sweeping;
         if (rst || clear || sweeping) begin
-            stage_value <= 32'd0;
-            stage_taken <= {PENDING{1'b0}};
-            stage_high  <= 1'b0;
+            fetch_value <= 32'd0;
+            fetch_taken <= {PENDING{1'b0}};
         end else begin
-            stage_value <= entry;
-            stage_taken <= pending[pointer*PENDING +: PENDING] | visit_amount;
-            stage_high  <= &entry[31:PENDING];
+            fetch_value <= entry;
+            fetch_taken <= pending[pointer*PENDING +: PENDING] | visit_amount;
         end
 
+        stage_index <= fetch_index;
+        stage_zero  <= rst || clear || fetch_zero;
+        if (rst || clear || fetch_zero) begin
+            stage_value <= 32'd0;
+            stage_added <= {PENDING{1'b0}};
+        end else begin
+            stage_value <= fetch_value;
+            stage_added <= (high && fetch_taken > room) ? room : fetch_taken;
+        end
     end
 
     // A bank of 2**k + 1 entries keeps its last entry in flip-flops, since a

@@ -82,18 +82,22 @@ module eth_mac_rx (
                         state <= (byte_ok && rx_byte == PREAMBLE_BYTE) ? PREAMBLE : DISCARD;
                     end
 
-                PREAMBLE:
+                // The checks of the frame start in every preamble cycle, so
+                // their loads do not wait for the start byte compare.
+                PREAMBLE: begin
+                    phy_error <= 1'b0;
+                    length    <= 11'd0;
+                    crc       <= 32'hFFFF_FFFF;
+
                     if (!rx_dv)
                         state <= IDLE;
-                    else if (byte_ok && rx_byte == START_BYTE) begin
-                        state     <= DATA;
-                        phy_error <= 1'b0;
-                        length    <= 11'd0;
-                        crc       <= 32'hFFFF_FFFF;
-                    end else if (byte_ok && rx_byte == PREAMBLE_BYTE && preamble_count != 3'd7)
+                    else if (byte_ok && rx_byte == START_BYTE)
+                        state <= DATA;
+                    else if (byte_ok && rx_byte == PREAMBLE_BYTE && preamble_count != 3'd7)
                         preamble_count <= preamble_count + 3'd1;
                     else
                         state <= DISCARD;
+                end
 
                 DATA:
                     if (!rx_dv)

@@ -254,6 +254,8 @@ module eth_rx_fifo (
     // A read is issued only while the output queue of four has room for it
     // and for the two reads still in the block RAM pipeline. The queue then
     // still passes one byte per cycle.
+    // flip-flops, so the head is a short mux beside the protocol engine
+    (* ram_style = "logic" *)
     reg  [8:0]  queue [0:3];
     reg  [1:0]  queue_head;
     reg  [1:0]  queue_tail;

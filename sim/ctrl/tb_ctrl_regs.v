@@ -1049,8 +1049,11 @@ module tb_ctrl_regs;
         check("control counter in 4 to 13 cycles", got_cycles >= 4 && got_cycles <= 13);
 
         // ---------------------------------------------------------------- saturation
-        // Entries are preset through the hierarchy, twice, so that a visit
-        // in flight cannot write the old value back over the first preset.
+        // Entries are preset through the hierarchy, twice and six control
+        // cycles apart. That is more than the three domain cycles from a
+        // visit's fetch to its write-back and less than the 33 or more
+        // between two visits of one entry, so no visit writes an old value
+        // back over the second preset.
         for (k = 0; k < 2; k = k + 1) begin
             dut.algo_regs.counters.whole.memory[5]  = 32'hFFFF_FFC0;
             dut.algo_regs.counters.whole.memory[6]  = 32'hFFFF_FFF0;
@@ -1058,7 +1061,7 @@ module tb_ctrl_regs;
             dut.words[3].word_regs.counters.spare.memory[31]  = 32'hFFFF_FFFD;
             dut.words[3].word_regs.counters.spare.memory[0]   = 32'hFFFF_FFFE;
             dut.words[3].word_regs.counters.spare.memory_last = 32'hFFFF_FFFE;
-            idle(3);
+            idle(6);
         end
         @(posedge clk_algo); #0.5;
         region_count_strobe = 1'b1;
