@@ -117,9 +117,8 @@ ifeq ($(EXPLORE),1)
   PNR_EXPLORE  := --timing-allow-fail
 endif
 
-# The floorplan keeps the word domains' logic beside their banks and the
-# control plane beside the RGMII pins (pnr/floorplan.py). FLOORPLAN= places
-# without it.
+# The floorplan fixes the receivers' MOVE flops and gates beside their pads
+# (pnr/floorplan.py). FLOORPLAN= places without it.
 FLOORPLAN ?= pnr/floorplan.py
 
 $(PNR_DIR)/s%/routed.json: $(SYNTH_DIR)/$(TOP).json $(LPF) $(FLOORPLAN) tools/lane_map.py
