@@ -350,15 +350,16 @@ reset for 32 control cycles after the control reset ends, long enough for the
 40 MHz event domain to see it, and accesses to the domains are held over this
 time.
 
-The cycles from cb_req to cb_ack, as measured by the bridge testbench, are
-given below.
+The cycles from cb_req to cb_ack are given below. The counter rows are the
+bounds of section 3.4 with the bus overhead, and the register-block bench
+checks the control bank's; the other rows are as measured by that bench.
 
 ================================================ ============================
 Target                                           Cycles from cb_req to cb_ack
 ================================================ ============================
 control domain register                          3
-counter in the control bank                      4 to 13
-counter in the protocol bank                     4 to 21
+counter in the control bank                      4 to 14
+counter in the protocol bank                     4 to 22
 refused at once (RESET, ADDRESS, blocked bridge) 3 to 5
 register behind a 120 MHz bridge                 12 to 18
 lane memory word, with the lane answering        18 to 24
@@ -389,8 +390,9 @@ word       33   three per 33 cycles for SCHEDULE_ERRORS, one per 33
                 cycles for the others
 ========== ==== ====================================================
 
-A read is answered with the value written back at the next visit of its
-entry, so it waits at most N + 2 cycles of the domain clock. A counter is
+A visit fetches the entry, clamps the amount to add and writes the sum back
+in three cycles. A read is answered with the value written back at the next
+visit of its entry, so it waits at most N + 3 cycles of the domain clock. A counter is
 cleared by COUNTER_CLEAR, by a control reset and by a reset of its own
 domain. A clear sweeps the whole bank in N cycles, and reads are held until
 the sweep ends. Lane resets do not clear counters.

@@ -1046,7 +1046,7 @@ module tb_ctrl_regs;
         clock_loss = 1'b0;
         idle(20);
         expect_read("clock losses", 32'h0000_0008, 1);
-        check("control counter in 4 to 13 cycles", got_cycles >= 4 && got_cycles <= 13);
+        check("control counter in 4 to 14 cycles", got_cycles >= 4 && got_cycles <= 14);
 
         // ---------------------------------------------------------------- saturation
         // Entries are preset through the hierarchy, twice and six control
