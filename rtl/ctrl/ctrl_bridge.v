@@ -71,6 +71,12 @@ module ctrl_bridge (
     // with any code but OK, so the answers of all bridges can be ORed. The
     // timeout count belongs to the bus sequencer, which runs one access at
     // a time.
+    // The read data of an answer leaves the control reset out, so its 32
+    // flops take a reset-free gate of local flops. In a control reset the
+    // register block answers every request itself and ignores it.
+    always @(posedge clk_ctrl)
+        done_rdata <= (state == BUSY && ack_ctrl && code_dom == `CODE_OK) ? rdata_dom : 32'd0;
+
     // The bus sequencer starts a bridge only when every bridge is idle, so
     // the access is taken on start alone. The enable of these 49 flops is
     // then the start flop itself and shares no gate with the state logic.
@@ -84,7 +90,6 @@ module ctrl_bridge (
     always @(posedge clk_ctrl) begin
         done       <= 1'b0;
         done_code  <= `CODE_OK;
-        done_rdata <= 32'd0;
 
         if (rst_ctrl) begin
             state    <= IDLE;
@@ -129,7 +134,6 @@ module ctrl_bridge (
             BUSY: begin
                 if (ack_ctrl) begin
                     done_code  <= code_dom;
-                    done_rdata <= (code_dom == `CODE_OK) ? rdata_dom : 32'd0;
                     done       <= 1'b1;
                     req_ctrl   <= 1'b0;
                     state      <= IDLE;

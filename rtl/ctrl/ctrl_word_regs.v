@@ -77,6 +77,16 @@ module ctrl_word_regs #(
     end
 
     wire        count_done;
+    // The domain reset crosses the die from the clock and reset unit, so it
+    // ends in a flop here. The bank leaves reset one cycle after the bridge's
+    // domain half, and the first request needs at least four more to arrive.
+    reg rst_local;
+
+    initial rst_local = 1'b1;
+
+    always @(posedge clk)
+        rst_local <= rst;
+
     wire [31:0] count_value;
     reg         count_read;
     reg  [5:0]  count_index;
@@ -90,7 +100,7 @@ module ctrl_word_regs #(
         .WIDE    (33'h0_C000_0000)
     ) counters (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (rst_local),
         .clear        (counter_clear),
         .increment    ({phase_error, tx_schedule_error, rx_masked, lane_pulses}),
         .visit_index  (unused_visit),
@@ -174,7 +184,16 @@ module ctrl_word_regs #(
         end
     end
 
-    wire in_reset = !is_output && |(channel_hot[5:0] & rx_reset);
+    // The lane resets come from the clock and reset unit across the die, so
+    // the decision takes them a cycle late. An access that starts in that
+    // cycle meets the reset in the lane, as one that starts a cycle earlier
+    // would.
+    reg [5:0] rx_reset_seen;
+
+    always @(posedge clk)
+        rx_reset_seen <= rx_reset;
+
+    wire in_reset = !is_output && |(channel_hot[5:0] & rx_reset_seen);
 
     // ---------------------------------------------------------------- selected lane
 
@@ -317,7 +336,7 @@ module ctrl_word_regs #(
         mem_req    <= 8'd0;
         spy_arm    <= 8'd0;
 
-        if (rst) begin
+        if (rst_local) begin
             state       <= IDLE;
             play_enable <= 8'd0;
             play_last   <= 72'd0;

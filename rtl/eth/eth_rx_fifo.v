@@ -30,16 +30,6 @@ module eth_rx_fifo (
         to_gray = value ^ (value >> 1);
     endfunction
 
-    function [12:0] from_gray;
-        input [12:0] gray;
-        integer      index;
-        begin
-            from_gray[12] = gray[12];
-            for (index = 11; index >= 0; index = index - 1)
-                from_gray[index] = from_gray[index + 1] ^ gray[index];
-        end
-    endfunction
-
     // the high seven bits of a pointer decoded, the low six left in Gray code
     function [12:0] start_gray;
         input [12:0] gray;
@@ -272,8 +262,13 @@ module eth_rx_fifo (
     wire [2:0] in_flight  = queue_count + {2'b00, read_stage1} + {2'b00, read_stage2};
     wire       issue      = !rd_hold && rd_pointer != wr_seen && in_flight < 3'd4;
 
+    // The write pointer is decoded in the same two steps as the read
+    // pointer, so data is seen a cycle later.
+    reg  [12:0] wr_half;
+
     always @(posedge rd_clk) begin
-        wr_seen <= from_gray(wr_gray_sync);
+        wr_half <= start_gray(wr_gray_sync);
+        wr_seen <= finish_gray(wr_half);
 
         if (rd_hold) begin
             rd_pointer  <= 13'd0;

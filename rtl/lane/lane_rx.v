@@ -627,6 +627,14 @@ module lane_rx (
         end
     end
 
+`ifndef SYNTHESIS
+    // The tag arrives one cycle behind the phase counter and changes only in
+    // the cycle of phase 0, so no frame may start there.
+    always @(posedge clk)
+        if (start && phase_valid && phase == 9'd0)
+            $error("lane_rx: frame start at phase 0, where the tag is a cycle old");
+`endif
+
     // ------------------------------------------------------------------------
     // Playback and spy memories
     // ------------------------------------------------------------------------

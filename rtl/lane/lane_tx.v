@@ -165,6 +165,14 @@ module lane_tx (
             frame_tag <= tag;
 
 `ifndef SYNTHESIS
+    // The tag arrives one cycle behind the phase counter, so the value
+    // taken at the last phase must still hold in the cycle after it.
+    always @(posedge clk)
+        if (!reset && after_last && phase_valid && phase == 9'd0 && tag != frame_tag)
+            $error("lane_tx: tag %0d changed at the last phase, frame tag %0d", tag, frame_tag);
+`endif
+
+`ifndef SYNTHESIS
     // the header read at step 87 and the frame start share one period
     initial
         if (`PF_OUT_FRAME_START / `PF_WORD_PERIOD != 1 || START + 86 < `PF_WORD_PERIOD)

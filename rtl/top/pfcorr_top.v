@@ -121,6 +121,9 @@ module pfcorr_top #(
     genvar w;
     generate
         for (w = 0; w < 4; w = w + 1) begin : word_domain
+            wire [7:0] tag_count;
+            reg  [7:0] tag_late;
+
             event_phase #(.PERIOD(`PF_WORD_PERIOD)) phase_counter (
                 .clk           (word_clk[w]),
                 .rst           (word_phase_rst[w]),
@@ -128,9 +131,18 @@ module pfcorr_top #(
                 .marker_tag    (marker_tag),
                 .phase         (word_phase[9*w +: 9]),
                 .phase_valid   (word_phase_valid[w]),
-                .tag           (word_tag[8*w +: 8]),
+                .tag           (tag_count),
                 .phase_error   (word_phase_error[w])
             );
+
+            // The lanes take the tag one cycle behind the counter, so its
+            // flops stay beside the counter. The tag changes only into phase
+            // 0. A transmitter reads it at the last phase and a receiver at a
+            // frame start, never at phase 0, which both assert.
+            always @(posedge word_clk[w])
+                tag_late <= tag_count;
+
+            assign word_tag[8*w +: 8] = tag_late;
         end
     endgenerate
 
