@@ -132,13 +132,22 @@ $(PNR_DIR)/s%/routed.json: $(SYNTH_DIR)/$(TOP).json $(LPF) $(FLOORPLAN) tools/la
 
 pnr: $(foreach s,$(SEEDS),$(PNR_DIR)/s$(s)/routed.json)
 
+# Every report is written and shown, and the target fails if any of them
+# failed: a missed clock, a crossing over its bound or an RGMII check.
 pnr-summary:
+	@status=0; \
 	python3 tools/pnr_summary.py $(foreach s,$(SEEDS),$(PNR_DIR)/s$(s)/nextpnr.log) \
-	    | tee $(PNR_DIR)/summary.md
-	python3 tools/placement_png.py $(PNR_DIR)/s$(SEED)/routed.json $(PNR_DIR)/placement.png
-	python3 tools/unit_utilization.py $(PNR_DIR)/s$(SEED)/routed.json | tee $(PNR_DIR)/units.md
+	    > $(PNR_DIR)/summary.md || status=1; cat $(PNR_DIR)/summary.md; \
+	python3 tools/placement_png.py $(PNR_DIR)/s$(SEED)/routed.json $(PNR_DIR)/placement.png || status=1; \
+	python3 tools/unit_utilization.py $(PNR_DIR)/s$(SEED)/routed.json > $(PNR_DIR)/units.md || status=1; \
+	cat $(PNR_DIR)/units.md; \
 	python3 tools/crossing_check.py $(foreach s,$(SEEDS),$(PNR_DIR)/s$(s)/report.json) \
-	    | tee $(PNR_DIR)/crossings.md
+	    > $(PNR_DIR)/crossings.md || status=1; cat $(PNR_DIR)/crossings.md; \
+	for s in $(SEEDS); do \
+	    python3 tools/rgmii_check.py $(PNR_DIR)/s$$s/routed.json $(PNR_DIR)/s$$s/report.json || status=1; \
+	    echo; \
+	done > $(PNR_DIR)/rgmii.md; cat $(PNR_DIR)/rgmii.md; \
+	exit $$status
 
 bitstream: $(PNR_DIR)/s$(SEED)/routed.json
 	ecppack --compress $(PNR_DIR)/s$(SEED)/$(TOP).config $(PNR_DIR)/s$(SEED)/$(TOP).bit

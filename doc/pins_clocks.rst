@@ -463,8 +463,11 @@ Margin of the board                              0.1       0.1
 ================================================ ========= ======== ==================
 
 The FPGA must take every receive input inside the 1.1 ns either side of the
-RXC edge at its balls. The clock reaches the IDDRX1F through the PCLKT1_1
-input and a global network, and the data through the input buffer alone.
+RXC edge at its balls. The clock reaches the IDDRX1F through a DCCA and a
+global network, and the data through the input buffer alone. In nextpnr's
+routing the rgmii_rxc ball reaches its PCLKT1_1 entry only through its
+DLLDEL, so the routed clock takes fabric wires to the DCCA instead (section
+12.3).
 With D_clock the delay from the rgmii_rxc ball to the SCLK of an IDDRX1F,
 D_data the delay from its data ball to its D input, and t_SU and t_H the
 set-up and hold times of the IDDRX1F, every receive input must meet the
@@ -511,6 +514,65 @@ Check Condition
       that of rgmii_txc by at most 0.4 ns.
 ===== ============================================================================
 
-The insertion delay of the global network is the largest term of check 2.
-If it falls outside the window, the data inputs need a DELAYF of their own,
-or the PHY receive delay is turned off and the delay made up in the FPGA.
+``tools/rgmii_check.py`` runs the three checks on the routed JSON and the
+report JSON of one run. It prints one table of the checks and a second one
+that gives every term of the paths with its source. Its exit status is 1 if
+a check fails, or if a cell, net, route, report section or database figure
+that it needs is missing. ``make pnr-summary`` runs it on every seed.
+
+nextpnr does not time pins, so the tool follows each path through the
+routing recorded in the routed JSON, from the balls through the DCCA and the
+global network to the IOLOGIC, and prices every pip with the delay that
+nextpnr's chip database gives it for the grade of the run, fanout adder
+included. nextpnr-ecp5 runs the tool itself with ``--run`` for this look-up.
+Buffer and IOLOGIC figures come from the Project Trellis timing database
+from which the chip database is built. Every figure is a range from minimum
+to maximum, and a difference is taken between the minimum of one path and
+the maximum of the other. The clock input shared by the six transmit pins
+is left out of their differences.
+
+The IDDRX1F outputs are the only pin nets that nextpnr times. The tool
+prices them in the same way and fails unless its figures give the arrivals
+of the report to within 1.5 ps, once the fixed 0.5 ns clock-to-out that
+nextpnr gives every IOLOGIC is added. This ties the pip delays to the run
+and its grade.
+
+The figures of the checks are read or assumed as listed below.
+
+================================================ ============== ============== ==========================
+Figure                                           Grade 8 ns     Grade 7 ns     Source
+================================================ ============== ============== ==========================
+IOLOGIC placement, route of every net on a path  per run        per run        routed JSON
+Pips with a Trellis timing class                 per route      per route      chip database
+Pips without a timing class                      0.050 each     0.050 each     assumed, nextpnr default
+Global network joins without a pip               0              0              assumed, nextpnr has none
+DCCA, CLKI to CLKO                               0              0              assumed, nextpnr holds 0
+Input buffer LVCMOS25, PAD to PADDI              0.826 to 0.876 0.857 to 0.940 timing database
+IDDRX1F set-up and hold of D, rising CLK         0.305, 0.197   0.353, 0.215   timing database
+IDDRX1F set-up and hold of D, falling CLK        0.305, 0.197   0.353, 0.215   assumed equal to rising
+ODDRX1F, CLK to IOLDO                            0.739 to 0.743 0.861 to 0.865 timing database
+Output buffer LVCMOS25, PADDO to PAD             1.736 to 1.766 1.841 to 1.844 timing database
+================================================ ============== ============== ==========================
+
+The pips without a timing class are those between pad and IOLOGIC, those of
+the dedicated clock entries and those of the global network. nextpnr joins
+the spine, tap and branch wires of the global network without a pip, and
+the tool finds these joins from the Trellis layout of the device. The timing
+database has no slew rate, so check 3 fails unless the six transmit pins
+have the same I/O type and slew. nextpnr's own timer gives every IOLOGIC a
+fixed 0.1 ns set-up and 0.5 ns clock-to-out in place of the database
+figures, and only the clock-to-out is used, for the comparison with the
+report.
+
+The global network, the DCCA and the dedicated pips of the clock entry
+have no characterized delay, so about 0.6 ns of D_clock is assumed. The part
+of D_clock read from the routing is the fabric route from the rgmii_rxc ball
+to its DCCA. In nextpnr's routing graph that ball (PT69A) reaches the
+dedicated PCLKT1_1 entry only through its DLLDEL, which the image does not
+use. The clock therefore reaches its DCCA through fabric wires and a PCLKCIB
+entry, and that delay changes from seed to seed. The ref_clk_125
+ball (PT71A) has a pip straight to its dedicated entry. A later clock moves
+the capture towards the end of the data window, so the upper bound of check
+2 is the one at risk. If it is missed, the data inputs need a DELAYF of
+their own, or the PHY receive delay is turned off and the delay made up in
+the FPGA.
