@@ -43,7 +43,7 @@ module lane_rx (
 
     input  wire        play_enable,
     input  wire [8:0]  play_last,
-    output wire        play_active,
+    output reg         play_active,
 
     input  wire        spy_arm,
     output wire        spy_busy,
@@ -122,6 +122,12 @@ module lane_rx (
     // phase counter starts or stops a replay only at the next wrap.
     reg        nominal_start;
     wire [3:0] play_nibble;
+    wire       play_running;
+
+    // The register bank reads a copy of the playback flag a cycle late, so
+    // the flag that steers the line stays beside the lane.
+    always @(posedge clk)
+        play_active <= play_running;
 
     always @(posedge clk)
         nominal_start <= phase_valid & (phase == `PF_WORD_PERIOD - 1);
@@ -137,7 +143,7 @@ module lane_rx (
     reg         stream_valid;
     reg  [7:0]  history;
 
-    wire [3:0]  incoming = play_active ? play_nibble : rx_sample;
+    wire [3:0]  incoming = play_running ? play_nibble : rx_sample;
 
     always @(posedge clk) begin
         rx_sample    <= rx_nibble;
@@ -652,7 +658,7 @@ module lane_rx (
         .mem_rdata       (mem_rdata),
         .play_enable     (play_enable),
         .play_last       (play_last),
-        .play_active     (play_active),
+        .play_active     (play_running),
         .play_frame_end  (nominal_start),
         .play_nibble     (play_nibble),
         .spy_arm         (spy_arm),

@@ -32,7 +32,7 @@ module lane_tx (
 
     input  wire        play_enable,
     input  wire [8:0]  play_last,
-    output wire        play_active,
+    output reg         play_active,
 
     input  wire        spy_arm,
     output wire        spy_busy,
@@ -292,7 +292,13 @@ module lane_tx (
     // ------------------------------------------------------------------------
 
     wire [3:0] play_nibble;
-    wire [3:0] line_nibble = play_active ? play_nibble : frame_nibble;
+    wire       play_running;
+
+    // The register bank reads a copy of the playback flag a cycle late, so
+    // the flag that steers the line stays beside the lane.
+    always @(posedge clk)
+        play_active <= play_running;
+    wire [3:0] line_nibble = play_running ? play_nibble : frame_nibble;
 
     always @(posedge clk)
         if (reset)
@@ -373,7 +379,7 @@ module lane_tx (
         .mem_rdata       (mem_rdata),
         .play_enable     (play_enable),
         .play_last       (play_last),
-        .play_active     (play_active),
+        .play_active     (play_running),
         .play_frame_end  (frame_end),
         .play_nibble     (play_nibble),
         .spy_arm         (spy_arm),
