@@ -45,8 +45,8 @@ Outside CI:
 
 | Command | Does |
 |---|---|
-| `make pnr GRADE=8` | place and route on the seeds in `SEEDS` (`EXPLORE=1` keeps failing runs, not for sign-off) |
-| `make pnr-summary GRADE=8` | Fmax table, placement picture, per-unit utilization and the clock-crossing check of the routed runs |
+| `make pnr GRADE=8` | place and route on the seeds in `SEEDS`, with the MOVE sites of `pnr/floorplan.py` (`EXPLORE=1` keeps failing runs, not for sign-off) |
+| `make pnr-summary GRADE=8` | Fmax table, placement picture, per-unit utilization, clock-crossing check and RGMII pin check of the routed runs; fails if any of them fails |
 | `make bitstream GRADE=8` | bitstream of the committed seed |
 | `make tb-full tb-full-g7` | full-length runs of 10,000 generated events per grade |
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
@@ -54,11 +54,10 @@ Outside CI:
 
 ## Status
 
-The RTL figures below come from commit 7dbc6cf and the runs recorded in
-`runs/`. Later commits change benches, documents and flow scripts, and move
-the lane-to-word-domain placement into one table (4e003e5), whose synthesized
-netlist differs only in the decode of lane numbers above 23, which the
-register block refuses.
+The RTL figures below come from commit bfca58c and the runs recorded in
+`runs/`: the benches in `runs/bench_top.md` and the place-and-route runs of
+the complete image in `runs/pnr_closure.md` (set I). Later commits change
+only documents and run records.
 
 ### Met
 
@@ -66,14 +65,15 @@ register block refuses.
 |---|---|---|
 | RTL against the model, all 8 output lanes | 80,008 frames per grade of 10,000 mixed events, 0 failed | `runs/bench_top.md` |
 | CI set, reset, clock-loss, swap and Ethernet scenarios | 30 of 30 runs pass on each grade, no listed miss | `runs/bench_top.md` |
-| Worst per-event latency, simulation | 2582.8 ns (grade 8), 2699.6 ns (grade 7), ceiling 2800 ns | `runs/bench_top.md` |
+| Worst per-event latency, simulation | 2566.1 ns (grade 8), 2682.9 ns (grade 7) in the full runs, 2578.6 and 2695.4 ns in the short sets, ceiling 2800 ns | `runs/bench_top.md` |
 | Sustained event period | 900.00 ns back to back on both grades | `runs/bench_top.md` |
 | Ethernet control plane through the pins | ARP, ping, register protocol with every identifier case, bad and back-to-back frames, receive and control resets, weight table loaded in mid-traffic, playback on 24 lanes, spy read-back, counters against the model | `runs/bench_top.md`, `doc/verification.rst` |
 | Block benches | MAC 23 tests at ±100 ppm, engine 40, lane memories 12, register block 418, regionizer, engine and weighting benches | `make test` |
 | Lane memories kept | 78 EBR synthesized: 48 input lanes, 16 output lanes, 4 Ethernet, 10 main path | `runs/control_plane.md` |
-| Main path pipelined, grade 8 | all clocks met on four seeds with the control plane absent (algorithm clock 120.3 to 133.6 MHz, word clocks 124.4 MHz worst) | `runs/pnr_complete.md` |
+| Complete image, grade 8, one seed | seed 2 meets every clock: algorithm 130.1 MHz, control 126.4, Ethernet receive 148.8, word clocks 120.2 to 149.9 (targets 120, 125, 125, 120) | `runs/pnr_closure.md` |
+| Clock crossings, grade 8 | every crossing endpoint of the four seeds within one destination period, the marker tag 7.71 ns at worst against 8.33 | `runs/pnr_closure.md` |
+| RGMII pins, grade 8 | IOLOGIC in their own pads, receive D_clock − D_data 0.750 to 0.874 ns against −0.795 to 0.903, transmit skew 0.034 ns against 0.4, on four seeds | `runs/pnr_closure.md` |
 | Units out of context | regionizer 171.8–178.5 MHz, transmitter 190.8–195.1, receiver with memories 190.6–195.7, MAC 206–217, engine 195–211 (target 160 or 166) | `runs/units_ooc.md` |
-| Clock crossings of the main-path runs | every crossing endpoint within one destination period, start-up resets within 16 control cycles, on grade 8 with the control plane absent | `runs/pnr_complete.md` |
 | I/O and clock structure places and routes | both grades, four seeds | `runs/io_proof.md` |
 | Protocol models | identifier rule and bank swap pass, flawed variants fail | `runs/formal.md` |
 | Planted faults | 7 of 7 caught | `make mutants`, `tests/mutations.tsv` |
@@ -82,51 +82,53 @@ register block refuses.
 
 | Item | Best figure | Run |
 |---|---|---|
-| Complete image, grade 8, routed (4 seeds) | algorithm clock 113.9 to 138.7 MHz (met on 2 seeds), word clocks 86.5 to 139.1 MHz (no seed meets all four), control clock 107.9 to 135.4 MHz (met on 2), Ethernet receive 118.2 to 139.6 MHz (met on 3); targets 120, 120, 125, 125 | `runs/pnr_complete.md` |
-| Complete image, grade 7, routed (2 seeds) | algorithm clock 89.3 and 98.4 MHz (target 100), word clocks 76.8 to 109.3 MHz (120), control clock 93.9 and 102.0 MHz (125), Ethernet receive 95.9 and 160.9 MHz (125) | `runs/pnr_complete.md` |
-| Utilization, complete image | 70,504 LUT sites (84%), 53,694 FF, 78 EBR, 69 multipliers, estimate 48,600 / 132 / 94 | `runs/pnr_complete.md` |
-| Clock crossings, complete image | every other crossing within its bound; the marker tag into the word-domain phase counters arrives in 8.53 to 10.47 ns against one word period (8.33 ns) | `runs/pnr_complete.md` |
-| Control plane LUTs | 7,327 LUTs synthesized (7,271 LUT sites placed) and 4 EBR, against 3,500 and 4 | `runs/control_plane.md` |
+| Complete image, grade 8, other seeds | seeds 1, 3 and 4 miss one to three clocks: algorithm 112.3 to 130.1 MHz over the four seeds, control 117.6 to 160.0, word clocks 116.8 at worst; Ethernet receive met on all (142.6 to 187.1) | `runs/pnr_closure.md` |
+| Complete image, grade 7 (2 seeds) | algorithm clock 108.4 and 99.6 MHz (target 100), word clocks 83.6 to 134.2 (120), control clock 92.9 and 96.7 (125), Ethernet receive 128.6 and 114.1 (125) | `runs/pnr_closure.md` |
+| Clock crossings, grade 7 | marker tag into word domain 2 in 8.74 ns on seed 1, bound 8.33 | `runs/pnr_closure.md` |
+| RGMII receive window, grade 7 | D_clock − D_data up to 0.938 ns against 0.885 on both seeds | `runs/pnr_closure.md` |
+| Utilization, complete image | 70,367 LUT sites (84%), 54,161 FF, 78 EBR, 69 multipliers, estimate 48,600 / 132 / 94 | `runs/pnr_closure.md` |
+| Control plane LUTs | 7,327 LUTs synthesized (7,221 LUT sites placed) and 4 EBR, against 3,500 and 4 | `runs/control_plane.md`, `runs/pnr_closure.md` |
 | Weighting and sort unit out of context | 157.8 and 158.8 MHz on grade 8, target 160 | `runs/units_ooc.md` |
 
 ## Known issues
 
 Each item says what is missing or failing and why.
 
-1. **The complete image does not meet its clocks.** With the control plane
-   and the lane memories in, the image fills 84% of the LUT sites (70,504 of
-   83,640 after packing) against an estimate of 58%, and the placed design is
-   congested. On four grade 8 seeds (`runs/pnr_complete.md`, commit 7dbc6cf)
-   the algorithm clock meets 120 MHz on two, but no seed meets all four word
-   clocks (86.5 MHz worst) and the control clock misses on two. The worst
-   paths are long routes between units that the placer pulled apart: the
-   word-domain phase counter's tag enable, a receiver's half-cycle MOVE
-   flop placed far from its pad, and word domain 1's bridge split between the
-   register block in one corner and bank 6 on the other side. The main path
-   alone closes: with the control plane absent, every clock met 120 MHz on
-   four grade 8 seeds after the pipelining of 7dbc6cf. The steps left are a
-   floorplan (register block and bridge halves beside their banks, lane
-   memories beside their lanes, scanner beside the track store), a registered
-   phase flag in the phase counter, and fewer LUTs (item 3). Two attempts of
-   this work (pipelining, then the reset fix that made the image place) are
-   behind this figure. The target stays 120 MHz (grade 8) and 100 MHz
-   (grade 7).
-2. **Grade 7 is not closed.** The complete image on grade 7 misses the
-   algorithm clock (89.3 and 98.4 MHz against 100), the word clocks (76.8 to
-   109.3 MHz against 120) and the control clock (93.9 and 102.0 MHz against
-   125) on both seeds, for the reasons of item 1 (`runs/pnr_complete.md`).
-   The grade 7 image keeps the same logic and is not grown, so it follows the
-   grade 8 fixes. In the runs without the control plane, the grade 7 word
-   clocks missed on a lane FIFO's write enable that reaches its LUT RAM
-   beside the regionizer across the die; the FIFO's write port is not yet
-   registered.
+1. **Grade 8 meets every clock on one seed of four.** With the fixes of
+   a365396, fb02623, d814619 and bfca58c and the MOVE sites of
+   `pnr/floorplan.py`, seed 2 of the complete image meets every clock, and
+   seeds 1, 3 and 4 miss one to three clocks by 0.2 to 1.6 ns
+   (`runs/pnr_closure.md`, set I, commit bfca58c): algorithm clock 112.3 and
+   115.0 MHz, control clock 117.6 and 119.9 MHz, one word clock 116.8 and
+   116.9 MHz. The image fills 84% of the LUT sites, and the worst paths are
+   long routes to cells the placer put away from their logic: a lane memory's
+   block RAMs 45 columns from the lane, the 63-bit MDIO frame register, a lane
+   FIFO's LUT RAM, the algorithm register bank's read path. Four attempts are
+   behind this figure: the pipelining of 7dbc6cf, the control-plane
+   restructuring of a365396 and fb02623 (counter visit, bridge capture, MAC
+   presets), the tag copy and local resets of d814619 and bfca58c, and region
+   floorplans, which the static placer could not legalize (item 13). The next
+   steps are fixed sites for the lane memories' block RAMs, an MDIO frame
+   register without a reset, and a registered read path in the algorithm
+   register bank. The target stays 120 MHz.
+2. **Grade 7 is not closed.** On two seeds of set I the algorithm clock
+   reaches 108.4 and 99.6 MHz against 100, the word clocks 83.6 to 134.2 MHz
+   against 120, the control clock 92.9 and 96.7 MHz against 125 and the
+   Ethernet receive clock 128.6 and 114.1 MHz against 125
+   (`runs/pnr_closure.md`). The paths are those of item 1 with the slower
+   fabric. The lane FIFO's write enable, which reaches its LUT RAM across the
+   die, cannot take a registered write port: with one, the grade 7
+   `control_reset` run counts 5 schedule errors, because the regionizer has no
+   spare cycle for it. The grade 7 image keeps the same logic and is not
+   grown. The marker tag into word domain 2 arrives in 8.74 ns against the
+   8.33 ns bound of the interface document on seed 1.
 3. **Units over their LUT estimates.** Per unit in the routed complete image
-   (`runs/pnr_complete.md`, seed 1): receivers with their FIFOs and memories
-   15,791 LUT sites (estimate 6,000), linking array with the pileup sums and
-   resolution 27,583 (16,000), sorter and output buffers 9,108 (6,000),
-   control plane 7,271 (3,500, `runs/control_plane.md`), transmitters 2,755
-   (1,600), regionizer 6,375 (6,000). The whole image synthesizes to 63,430
-   LUTs at 4e003e5 by the count of `tools/utilization.py`, against 48,600.
+   (`runs/pnr_closure.md`, set I seed 2): receivers with their FIFOs and
+   memories 15,788 LUT sites (estimate 6,000), linking array with the pileup
+   sums and resolution 27,445 (16,000), sorter and output buffers 9,092
+   (6,000), control plane 7,221 (3,500, `runs/control_plane.md`),
+   transmitters 2,722 (1,600), regionizer 6,402 (6,000); 70,367 in all
+   against 48,600.
 4. **The complete image needed a flow fix to place at all.** Every flip-flop
    of an ECP5 logic tile shares one LSR net, and yosys gives each forced
    constant its own synchronous reset, so 834 small reset nets made the
@@ -135,11 +137,18 @@ Each item says what is missing or failing and why.
    on four units). nextpnr's heap placer also caps its retries at 10,000 on
    this image, because its limit overflows 32 bits; only a timeout of 0
    lifts it.
-5. **RGMII receive timing is not checked against the routed design.** The
-   budget of `doc/pins_clocks.rst` section 12 needs the clock insertion delay
-   from the PCLKT1_1 pin to the IDDRX1F to stay inside a 1.1 ns window, which
-   may fail. The fix would be a DELAYF on the data or the PHY receive delay
-   turned off. No I/O budget exists for the lanes and the marker.
+5. **RGMII receive window missed on grade 7, small margin on grade 8.**
+   `tools/rgmii_check.py` checks the budget of `doc/pins_clocks.rst` section
+   12 on the routed design. On the four grade 8 seeds of set I the receive
+   inputs meet the window with 0.029 ns to spare; on both grade 7 seeds, and
+   on one grade 8 seed of 7dbc6cf, they miss the upper bound by 0.053 and
+   0.343 ns (`runs/pnr_closure.md`, `doc/pins_clocks.rst` section 12.3). In
+   nextpnr's routing graph the rgmii_rxc ball reaches its dedicated clock
+   entry only through its DLLDEL, so the clock takes fabric wires to its DCCA,
+   and about 0.6 ns of the clock delay (global network, DCCA) is assumed
+   because nextpnr holds no figure for it. The remedies are a DELAYF on the
+   data inputs, the PHY's receive delay turned off, or the DLLDEL in the
+   clock path. No I/O budget exists for the lanes and the marker.
 6. **The weighting and sort unit misses its out-of-context target**, 157.8
    and 158.8 MHz against 160 on grade 8 (`runs/units_ooc.md`), on sorter and
    weight-table paths.
@@ -164,8 +173,21 @@ Each item says what is missing or failing and why.
     A lane reset during a lane-memory access ends in TIMEOUT, not RESET
     (interface section 6).
 12. **Main-path paths left without a fix.** The track capacity prefix count
-    crosses the die (up to 8.7 ns) with no spare cycle, since slot 5 already
-    sits at the 50 ns limit on grade 8, and the scanner's address to the
-    track-store EBR takes 8.4 to 8.8 ns. A registered address cost the
-    regionizer its out-of-context margin (144 to 150 MHz) and was taken out;
-    both wait for the floorplan or for one more cycle before region 0.
+    crosses the die with no spare cycle, since slot 5 already sits at the
+    50 ns limit on grade 8, and the regionizer's region load reaches the
+    track scanner across the die (grade 7, 79.1 MHz on fb02623 seed 2). A
+    registered scanner address cost the regionizer its out-of-context margin
+    and was taken out; both wait for a placement constraint or for one more
+    cycle before region 0.
+13. **Region floorplans do not work with the static placer.** Regions for
+    the word domains' logic and the control plane, and even for the MOVE
+    cells of the 24 receivers alone, left nextpnr's static legalizer unfinished after 16 minutes
+    on every seed, because the placer's global step does not see regions;
+    the heap placer with the domain regions was still in its analytical step
+    after 40 minutes (`runs/pnr_closure.md` section 4). The floorplan
+    therefore fixes cells to sites instead, so far only the MOVE cells.
+14. **Worst latency depends on the bench seed.** The same events give a worst
+    latency of 2582.8 ns at 863da49 and 2566.1 ns from a365396 on, whose
+    phase counters are cycle-equivalent, because the seed's random register
+    contents and clock phases are drawn differently when registers are added
+    (`runs/bench_top.md`). All runs stay below the 2.8 µs ceiling.

@@ -3,16 +3,15 @@
 ## 1 Runs
 
 The top-level Verilator bench (`sim/top/`) was run on the RTL of commit
-7dbc6cf. `make tb-full tb-full-g7` ran in a clean clone of that commit;
-`make tb-short` and `make tb-short-g7` ran in the working tree with the same
-RTL and bench. The short runs take the 13 committed case files, the nine
-reset, clock-loss and swap scenarios and the eight Ethernet scenarios. The
-full runs take 10,000 back-to-back mixed events from the named seed
-`tb-full-mixed`. Every run compares all eight output lanes word for word with
-the model, with the machine clock wandering by ±1000 ppm, and every register
-access, counter read and table load goes over the RGMII pins through the
-bench host, whose clock runs 100 ppm off the board reference with 300 ps of
-phase wander.
+bfca58c. `make tb-full tb-full-g7` and `make tb-short tb-short-g7` ran in
+the working tree holding that commit's RTL and bench. The short runs take the
+13 committed case files, the nine reset, clock-loss and swap scenarios and
+the eight Ethernet scenarios. The full runs take 10,000 back-to-back mixed
+events from the named seed `tb-full-mixed`. Every run compares all eight
+output lanes word for word with the model, with the machine clock wandering
+by ±1000 ppm, and every register access, counter read and table load goes
+over the RGMII pins through the bench host, whose clock runs 100 ppm off the
+board reference with 300 ps of phase wander.
 
 ## 2 Results
 
@@ -22,8 +21,17 @@ The results per target are listed below.
 |---|---|---|---|---|---|
 | tb-short | 30 pass | 27,208 / 0 | 2578.6 ns (gen_edges) | 2557.7 ns | 899.10–900.90 ns |
 | tb-short-g7 | 30 pass | 27,192 / 0 | 2695.4 ns (gen_edges) | 2675.2 ns | 899.10–900.90 ns |
-| tb-full | 1 pass | 80,008 / 0 | 2582.8 ns | 2557.9 ns | 900.00 ns mean, 899.10–900.90 |
-| tb-full-g7 | 1 pass | 80,008 / 0 | 2699.6 ns | 2674.5 ns | 900.00 ns mean, 899.10–900.90 |
+| tb-full | 1 pass | 80,008 / 0 | 2566.1 ns | 2556.7 ns | 900.00 ns mean, 899.10–900.90 |
+| tb-full-g7 | 1 pass | 80,008 / 0 | 2682.9 ns | 2673.4 ns | 900.00 ns mean, 899.10–900.90 |
+
+The bench's seed sets the random initial contents of the registers and the
+clock phases, and a build with more registers draws them differently. The
+full run of grade 8 gave 2582.8 ns worst (mean 2557.9 ns) at 863da49 and
+2566.1 ns at a365396 and later, whose phase counters are cycle-equivalent to
+those of 863da49 (a bounded proof over 230 cycles and two million cycles of
+random markers), and at a365396 seeds 2 and 3 gave 2561.9 ns. The worst
+figure therefore moves by some 20 ns between builds and seeds; all stay
+below the 2.8 µs ceiling.
 
 The listed miss of the previous record, `event_reset`, passes since the
 transmitter keeps the tag of its own event, and the list of misses is empty.
@@ -33,8 +41,8 @@ The mean latency matches the specification's budget of 2558 ns (grade 8) and
 event, and the window-edge and mixed sets hold lanes at negative skews. Every
 run stays under the 2.8 µs ceiling, and the schedule-error counters read zero.
 
-The full runs took 64.9 s (grade 8) and 57.0 s (grade 7) of wall time for
-9.11 ms of simulated time. The short sets take 17 s and 15 s with four jobs,
+The full runs took about a minute of wall time each for 9.11 ms of
+simulated time. The short sets take 17 s and 15 s with four jobs,
 after a build of about 1.5 minutes per grade.
 
 The mixed file asks for two swaps to the same table. The second finds the
