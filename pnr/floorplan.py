@@ -1,12 +1,13 @@
 # ============================================================================
-# floorplan.py : fixed sites of the receivers' MOVE logic
+# floorplan.py : fixed sites of the lanes' MOVE logic and block RAMs
 # ============================================================================
 #
 # nextpnr-ecp5 runs this file after packing and before placement, with the
 # packed design in `ctx`. Each receiver's falling-edge MOVE flop and the gate
 # that drives its DELAYF get a logic tile at the die edge, in the row of the
 # lane's pad, because the path from the flop through the gate to the pad has
-# half a word cycle. The placer is free everywhere else.
+# half a word cycle. Each lane's two block RAMs get the free sites nearest
+# its pad. The placer is free everywhere else.
 #
 # The sites are fixed through the BEL attribute, which both placers take as a
 # user placement. Region constraints are not used: the static placer's global
@@ -112,3 +113,46 @@ for (domain, column, row), lanes in sorted(rows.items()):
           % (domain, " ".join(str(l) for l in sorted(lanes)), column, tile_row))
 
 print("floorplan: %d MOVE cells fixed" % placed)
+
+# ---------------------------------------------------------------- lane memories
+# Each lane's playback and spy block RAMs take the free sites nearest its
+# die edge in the block RAM row nearest its pad, so that the memory logic
+# and the playback path stay beside the lane.
+ebr_sites = {}
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == "DP16KD":
+        location = ctx.getBelLocation(bel)
+        ebr_sites[str(bel)] = (location.x, location.y)
+if not ebr_sites:
+    fail("no block RAM sites in the device")
+ebr_rows = sorted({y for _, y in ebr_sites.values()})
+
+memories = []
+for lane in range(24):
+    memories.append(("input_lane[%d].receiver.memories.memory.0." % lane,
+                     pad_location("rx_lane[%d]$tr_io" % lane)))
+for lane in range(8):
+    memories.append(("output_lane[%d].transmitter.memories.memory.0." % lane,
+                     pad_location("tx_lane[%d]$tr_io" % lane)))
+
+ram_cells = []
+for name, cell in ctx.cells:
+    if str(cell.type) == "DP16KD":
+        ram_cells.append((name, cell))
+
+used = set()
+fixed = 0
+for prefix, (x, y) in sorted(memories, key=lambda item: item[1][1]):
+    cells = [(name, cell) for name, cell in ram_cells if name.startswith(prefix)]
+    if len(cells) != 2:
+        fail("%s has %d block RAMs, not 2" % (prefix, len(cells)))
+    free = [site for site in ebr_sites if site not in used]
+    # nearest row first, then nearest the lane's die edge
+    free.sort(key=lambda site: (abs(ebr_sites[site][1] - y), abs(ebr_sites[site][0] - x), site))
+    for (name, cell), site in zip(sorted(cells), free[:2]):
+        cell.setAttr("BEL", site)
+        used.add(site)
+        fixed += 1
+
+print("floorplan: %d lane block RAMs fixed in rows %s"
+      % (fixed, " ".join(str(row) for row in ebr_rows)))

@@ -122,6 +122,13 @@ module ctrl_algo_regs #(
     reg [12:0] hold_timer;
     reg        hold_swap;
 
+    // The status bits come from the weighting unit and the phase counter
+    // elsewhere on the die, so a read takes them a cycle late.
+    reg [2:0] status_seen;   // wt_active, wt_busy, phase_valid
+
+    always @(posedge clk)
+        status_seen <= {wt_active, wt_busy, phase_valid};
+
     always @(posedge clk) begin
         lb_ack     <= 1'b0;
         count_read <= 1'b0;
@@ -142,11 +149,11 @@ module ctrl_algo_regs #(
                         if (lb_we)
                             lb_code <= `CODE_ACCESS;
                         else
-                            lb_rdata <= {29'd0, wt_active, wt_busy, phase_valid};
+                            lb_rdata <= {29'd0, status_seen};
                     end else if (is_weight) begin
                         if (!lb_we) begin
                             lb_ack   <= 1'b1;
-                            lb_rdata <= {30'd0, wt_active, wt_busy};
+                            lb_rdata <= {30'd0, status_seen[2:1]};
                         end else if (!lb_wdata[0]) begin
                             lb_ack <= 1'b1;
                         end else begin
