@@ -291,7 +291,10 @@ the left side, 124 on the right), or the nearest free row. Lanes of one word
 domain whose pads share a row share a tile, since the flip-flops of a tile
 share one clock and one clock edge. The script reads the lane table of
 section 3 and the pads from the pin plan, so the sites follow a change of
-either. The placer is free everywhere else.
+either. Each lane's two block RAMs, its playback and spy memories, are fixed
+to the free sites nearest the lane's pad in the block RAM row nearest it, so
+that the memory logic and the playback path stay beside the lane. The placer
+is free everywhere else.
 
 Region constraints were tried for the word domains' logic, the control plane
 and the MOVE cells, and dropped: the static placer's global step does not

@@ -2,9 +2,10 @@
 
 ## 1 Runs
 
-The top-level Verilator bench (`sim/top/`) was run on the RTL of commit
-bfca58c. `make tb-full tb-full-g7` and `make tb-short tb-short-g7` ran in
-the working tree holding that commit's RTL and bench. The short runs take the
+The top-level Verilator bench (`sim/top/`) was run on the RTL of commits
+bfca58c and b2aad8f, with the same figures on both. `make tb-full
+tb-full-g7` and `make tb-short tb-short-g7` ran in the working tree holding
+each commit's RTL and bench. The short runs take the
 13 committed case files, the nine reset, clock-loss and swap scenarios and
 the eight Ethernet scenarios. The full runs take 10,000 back-to-back mixed
 events from the named seed `tb-full-mixed`. Every run compares all eight
