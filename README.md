@@ -54,9 +54,9 @@ Outside CI:
 
 ## Status
 
-The RTL figures below come from commit bfca58c and the runs recorded in
+The RTL figures below come from commit b2aad8f and the runs recorded in
 `runs/`: the benches in `runs/bench_top.md` and the place-and-route runs of
-the complete image in `runs/pnr_closure.md` (set I). Later commits change
+the complete image in `runs/pnr_closure.md` (set J). Later commits change
 only documents and run records.
 
 ### Met
@@ -70,9 +70,8 @@ only documents and run records.
 | Ethernet control plane through the pins | ARP, ping, register protocol with every identifier case, bad and back-to-back frames, receive and control resets, weight table loaded in mid-traffic, playback on 24 lanes, spy read-back, counters against the model | `runs/bench_top.md`, `doc/verification.rst` |
 | Block benches | MAC 23 tests at ±100 ppm, engine 40, lane memories 12, register block 418, regionizer, engine and weighting benches | `make test` |
 | Lane memories kept | 78 EBR synthesized: 48 input lanes, 16 output lanes, 4 Ethernet, 10 main path | `runs/control_plane.md` |
-| Complete image, grade 8, one seed | seed 2 meets every clock: algorithm 130.1 MHz, control 126.4, Ethernet receive 148.8, word clocks 120.2 to 149.9 (targets 120, 125, 125, 120) | `runs/pnr_closure.md` |
-| Clock crossings, grade 8 | every crossing endpoint of the four seeds within one destination period, the marker tag 7.71 ns at worst against 8.33 | `runs/pnr_closure.md` |
-| RGMII pins, grade 8 | IOLOGIC in their own pads, receive D_clock − D_data 0.750 to 0.874 ns against −0.795 to 0.903, transmit skew 0.034 ns against 0.4, on four seeds | `runs/pnr_closure.md` |
+| Complete image, grade 8, one seed | seed 2 meets every clock: algorithm 125.2 MHz, control 139.9, Ethernet receive 153.8, word clocks 131.5 to 146.0 (targets 120, 125, 125, 120), with every clock crossing within its bound | `runs/pnr_closure.md`, set J |
+| RGMII pins, grade 8 | IOLOGIC in their own pads, receive D_clock − D_data 0.750 to 0.874 ns against −0.795 to 0.903, transmit skew 0.034 ns against 0.4, on four seeds | `runs/pnr_closure.md`, set J |
 | Units out of context | regionizer 171.8–178.5 MHz, transmitter 190.8–195.1, receiver with memories 190.6–195.7, MAC 206–217, engine 195–211 (target 160 or 166) | `runs/units_ooc.md` |
 | I/O and clock structure places and routes | both grades, four seeds | `runs/io_proof.md` |
 | Protocol models | identifier rule and bank swap pass, flawed variants fail | `runs/formal.md` |
@@ -82,12 +81,13 @@ only documents and run records.
 
 | Item | Best figure | Run |
 |---|---|---|
-| Complete image, grade 8, other seeds | seeds 1, 3 and 4 miss one to three clocks: algorithm 112.3 to 130.1 MHz over the four seeds, control 117.6 to 160.0, word clocks 116.8 at worst; Ethernet receive met on all (142.6 to 187.1) | `runs/pnr_closure.md` |
-| Complete image, grade 7 (2 seeds) | algorithm clock 108.4 and 99.6 MHz (target 100), word clocks 83.6 to 134.2 (120), control clock 92.9 and 96.7 (125), Ethernet receive 128.6 and 114.1 (125) | `runs/pnr_closure.md` |
-| Clock crossings, grade 7 | marker tag into word domain 2 in 8.74 ns on seed 1, bound 8.33 | `runs/pnr_closure.md` |
-| RGMII receive window, grade 7 | D_clock − D_data up to 0.938 ns against 0.885 on both seeds | `runs/pnr_closure.md` |
-| Utilization, complete image | 70,367 LUT sites (84%), 54,161 FF, 78 EBR, 69 multipliers, estimate 48,600 / 132 / 94 | `runs/pnr_closure.md` |
-| Control plane LUTs | 7,327 LUTs synthesized (7,221 LUT sites placed) and 4 EBR, against 3,500 and 4 | `runs/control_plane.md`, `runs/pnr_closure.md` |
+| Complete image, grade 8, other seeds | seeds 1 and 3 miss one word clock each (88.6 and 116.5 MHz), seed 4 the algorithm, control and one word clock (113.7, 113.3, 116.0 MHz); over the four seeds algorithm 113.7 to 133.3, control 113.3 to 149.2, Ethernet receive 134.5 to 169.2 (met on all) | `runs/pnr_closure.md`, set J |
+| Clock crossings, grade 8 | marker tag into a word-domain phase counter in 8.49 and 8.45 ns on seeds 1 and 4, bound 8.33; all others met | `runs/pnr_closure.md`, set J |
+| Complete image, grade 7 (2 seeds) | algorithm clock 114.1 and 99.1 MHz (target 100), word clocks 100.8 to 142.3 (120), control clock 122.8 and 127.3 (125), Ethernet receive 147.7 and 148.5 (125) | `runs/pnr_closure.md`, set J |
+| Clock crossings, grade 7 | marker tag into word domain 0 in 8.64 ns on seed 1, bound 8.33 | `runs/pnr_closure.md`, set J |
+| RGMII receive window, grade 7 | D_clock − D_data up to 1.379 ns (seed 1) and 0.938 ns (seed 2) against 0.885 | `runs/pnr_closure.md`, set J |
+| Utilization, complete image | 70,485 LUT sites (84%), 54,164 FF, 78 EBR, 69 multipliers, estimate 48,600 / 132 / 94 | `runs/pnr_closure.md`, set J |
+| Control plane LUTs | 7,327 LUTs synthesized (7,319 LUT sites placed) and 4 EBR, against 3,500 and 4 | `runs/control_plane.md`, `runs/pnr_closure.md` |
 | Weighting and sort unit out of context | 157.8 and 158.8 MHz on grade 8, target 160 | `runs/units_ooc.md` |
 
 ## Known issues
@@ -95,39 +95,41 @@ only documents and run records.
 Each item says what is missing or failing and why.
 
 1. **Grade 8 meets every clock on one seed of four.** With the fixes of
-   a365396, fb02623, d814619 and bfca58c and the MOVE sites of
-   `pnr/floorplan.py`, seed 2 of the complete image meets every clock, and
-   seeds 1, 3 and 4 miss one to three clocks by 0.2 to 1.6 ns
-   (`runs/pnr_closure.md`, set I, commit bfca58c): algorithm clock 112.3 and
-   115.0 MHz, control clock 117.6 and 119.9 MHz, one word clock 116.8 and
-   116.9 MHz. The image fills 84% of the LUT sites, and the worst paths are
-   long routes to cells the placer put away from their logic: a lane memory's
-   block RAMs 45 columns from the lane, the 63-bit MDIO frame register, a lane
-   FIFO's LUT RAM, the algorithm register bank's read path. Four attempts are
-   behind this figure: the pipelining of 7dbc6cf, the control-plane
-   restructuring of a365396 and fb02623 (counter visit, bridge capture, MAC
-   presets), the tag copy and local resets of d814619 and bfca58c, and region
-   floorplans, which the static placer could not legalize (item 13). The next
-   steps are fixed sites for the lane memories' block RAMs, an MDIO frame
-   register without a reset, and a registered read path in the algorithm
-   register bank. The target stays 120 MHz.
-2. **Grade 7 is not closed.** On two seeds of set I the algorithm clock
-   reaches 108.4 and 99.6 MHz against 100, the word clocks 83.6 to 134.2 MHz
-   against 120, the control clock 92.9 and 96.7 MHz against 125 and the
-   Ethernet receive clock 128.6 and 114.1 MHz against 125
-   (`runs/pnr_closure.md`). The paths are those of item 1 with the slower
-   fabric. The lane FIFO's write enable, which reaches its LUT RAM across the
-   die, cannot take a registered write port: with one, the grade 7
-   `control_reset` run counts 5 schedule errors, because the regionizer has no
-   spare cycle for it. The grade 7 image keeps the same logic and is not
-   grown. The marker tag into word domain 2 arrives in 8.74 ns against the
-   8.33 ns bound of the interface document on seed 1.
+   a365396, fb02623, d814619, bfca58c and b2aad8f and the fixed sites of
+   `pnr/floorplan.py` (MOVE cells and lane block RAMs), seed 2 of the
+   complete image meets every clock and every crossing bound; seeds 1 and 3
+   miss one word clock each (88.6 and 116.5 MHz) and seed 4 three clocks
+   (algorithm 113.7, control 113.3, word 116.0 MHz) (`runs/pnr_closure.md`,
+   set J, commit b2aad8f). The image fills 84% of the LUT sites, and the
+   worst paths are long routes to flops the placer put away from their
+   logic: a word-domain phase counter's valid flag, which fans out to every
+   lane of its domain, placed 70 columns from the counter; a receiver's
+   playback flag; the 63-bit MDIO frame register's reset; a phase counter's
+   reset into the algorithm register bank. Five attempts are behind this
+   figure: the pipelining of 7dbc6cf, the control-plane restructuring of
+   a365396 and fb02623, the tag copy and local resets of d814619 and
+   bfca58c, the block RAM sites of b2aad8f, and region floorplans, which the
+   static placer could not legalize (item 13). The next steps are a copy of
+   the phase-valid flag for the counter's own logic, an MDIO frame register
+   without a reset, and the phase counter's reset into the register bank
+   through a flop. The target stays 120 MHz.
+2. **Grade 7 is not closed.** On two seeds of set J the algorithm clock
+   reaches 114.1 and 99.1 MHz against 100, the word clocks 100.8 to 142.3 MHz
+   against 120, the control clock 122.8 and 127.3 MHz against 125; the
+   Ethernet receive clock meets 125 MHz (`runs/pnr_closure.md`). The paths
+   are those of item 1 with the slower fabric. The lane FIFO's write enable,
+   which reaches its LUT RAM across the die, cannot take a registered write
+   port: with one, the grade 7 `control_reset` run counts 5 schedule errors,
+   because the regionizer has no spare cycle for it. The grade 7 image keeps
+   the same logic and is not grown. The marker tag into word domain 0
+   arrives in 8.64 ns against the 8.33 ns bound of the interface document on
+   seed 1, as it does on grade 8 seeds 1 and 4 (8.49 and 8.45 ns).
 3. **Units over their LUT estimates.** Per unit in the routed complete image
-   (`runs/pnr_closure.md`, set I seed 2): receivers with their FIFOs and
-   memories 15,788 LUT sites (estimate 6,000), linking array with the pileup
-   sums and resolution 27,445 (16,000), sorter and output buffers 9,092
-   (6,000), control plane 7,221 (3,500, `runs/control_plane.md`),
-   transmitters 2,722 (1,600), regionizer 6,402 (6,000); 70,367 in all
+   (`runs/pnr_closure.md`, set J seed 2): receivers with their FIFOs and
+   memories 15,811 LUT sites (estimate 6,000), linking array with the pileup
+   sums and resolution 27,554 (16,000), sorter and output buffers 9,093
+   (6,000), control plane 7,319 (3,500, `runs/control_plane.md`),
+   transmitters 2,732 (1,600), regionizer 6,386 (6,000); 70,485 in all
    against 48,600.
 4. **The complete image needed a flow fix to place at all.** Every flip-flop
    of an ECP5 logic tile shares one LSR net, and yosys gives each forced
@@ -139,10 +141,11 @@ Each item says what is missing or failing and why.
    lifts it.
 5. **RGMII receive window missed on grade 7, small margin on grade 8.**
    `tools/rgmii_check.py` checks the budget of `doc/pins_clocks.rst` section
-   12 on the routed design. On the four grade 8 seeds of set I the receive
-   inputs meet the window with 0.029 ns to spare; on both grade 7 seeds, and
-   on one grade 8 seed of 7dbc6cf, they miss the upper bound by 0.053 and
-   0.343 ns (`runs/pnr_closure.md`, `doc/pins_clocks.rst` section 12.3). In
+   12 on the routed design. On the four grade 8 seeds of sets I and J the
+   receive inputs meet the window with 0.029 ns to spare; on both grade 7
+   seeds of set J they miss the upper bound by 0.494 and 0.053 ns, and on
+   one grade 8 seed of 7dbc6cf by 0.343 ns (`runs/pnr_closure.md`,
+   `doc/pins_clocks.rst` section 12.3). In
    nextpnr's routing graph the rgmii_rxc ball reaches its dedicated clock
    entry only through its DLLDEL, so the clock takes fabric wires to its DCCA,
    and about 0.6 ns of the clock delay (global network, DCCA) is assumed

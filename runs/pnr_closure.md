@@ -2,9 +2,9 @@
 
 ## 1 Runs
 
-Four sets of runs decided this work. All used nextpnr-ecp5 0.11.1 with
+Five sets of runs decided this work. All used nextpnr-ecp5 0.11.1 with
 `--placer static` and router1 and `--timing-allow-fail`, which keeps failing
-runs, so none is a sign-off run. Sets F, H and I ran six seeds side by side
+runs, so none is a sign-off run. Sets F, H, I and J ran six seeds side by side
 (grade 8 seeds 1 to 4, grade 7 seeds 1 and 2). The tables come from
 `tools/pnr_summary.py`, the crossings from `tools/crossing_check.py`, the
 RGMII figures from `tools/rgmii_check.py` and the units from
@@ -17,8 +17,35 @@ reports no hold figures.
 | G | a365396 | regions for the word domains' logic and the control plane, then for the MOVE cells only | the static legalizer had not finished after 16 minutes on any seed, the heap placer's analytical step not after 40; stopped |
 | H | fb02623: three-cycle counter visit, bridge capture on the request edge, MAC checks preset in the preamble, read queue in flip-flops | MOVE flops and gates fixed beside their pads | routed; grade 8 seed 4 meets every clock |
 | I | bfca58c: tag copy one cycle behind the counter, register-bank resets taken locally, answer data free of the control reset, write-pointer decode in two steps, playback flag copy | as H | routed; grade 8 seed 2 meets every clock |
+| J | b2aad8f: algorithm status read through flops | as H, and each lane's two block RAMs fixed beside its pad | routed; grade 8 seed 2 meets every clock, seeds 1 and 3 miss one clock each |
 
 ## 2 Results
+
+Routed Fmax of set J, the RTL of b2aad8f with the lane block RAMs fixed, in
+MHz, is given below for grade 8. Routing took 1,855 to 2,413 s per seed.
+
+| Clock | Target | s1 | s2 | s3 | s4 |
+|---|---|---|---|---|---|
+| algo_clk | 120 | 133.3 | 125.2 | 123.3 | 113.7 (fail) |
+| ref_clk_125 | 125 | 149.2 | 139.9 | 138.1 | 113.3 (fail) |
+| rgmii_rxc | 125 | 169.2 | 153.8 | 134.5 | 135.5 |
+| word_clk[0] | 120 | 137.5 | 133.1 | 134.8 | 116.0 (fail) |
+| word_clk[1] | 120 | 88.6 (fail) | 131.5 | 150.6 | 134.9 |
+| word_clk[2] | 120 | 124.6 | 146.0 | 116.5 (fail) | 128.0 |
+| word_clk[3] | 120 | 164.5 | 144.3 | 159.3 | 127.0 |
+| event_clk | 40 | 200.6 | 183.1 | 164.4 | 190.4 |
+
+Set J on grade 7 is given below. Routing took 1,815 s (s1) and 1,710 s (s2).
+
+| Clock | Target | s1 | s2 |
+|---|---|---|---|
+| algo_clk | 100 | 114.1 | 99.1 (fail) |
+| ref_clk_125 | 125 | 122.8 (fail) | 127.3 |
+| rgmii_rxc | 125 | 147.7 | 148.5 |
+| word_clk[0] | 120 | 111.1 (fail) | 111.9 (fail) |
+| word_clk[1] | 120 | 112.1 (fail) | 119.3 (fail) |
+| word_clk[2] | 120 | 100.8 (fail) | 142.3 |
+| word_clk[3] | 120 | 121.4 | 112.5 (fail) |
 
 Routed Fmax of set I, the RTL of bfca58c, in MHz, is given below for grade 8.
 Routing took 1,409 to 1,877 s per seed.
@@ -86,13 +113,13 @@ The change on grade 8 over the runs of the complete image, worst and best
 seed, in MHz, is summarized below. Set E is the 7dbc6cf image of
 `pnr_complete.md`.
 
-| Clock | E worst | E best | F worst | F best | H worst | H best | I worst | I best |
-|---|---|---|---|---|---|---|---|---|
-| algo_clk | 113.9 | 138.7 | 109.9 | 118.8 | 107.2 | 124.7 | 112.3 | 130.1 |
-| ref_clk_125 | 107.9 | 135.4 | 120.9 | 135.2 | 142.3 | 147.1 | 117.6 | 160.0 |
-| rgmii_rxc | 118.2 | 139.6 | 83.4 | 153.4 | 94.8 | 185.3 | 142.6 | 187.1 |
-| word clocks, worst domain | 86.5 | 102.7 | 74.8 | 116.6 | 120.1 | 134.1 | 116.8 | 130.8 |
-| seeds meeting every clock | 0 of 4 | | 0 of 4 | | 1 of 3 | | 1 of 4 | |
+| Clock | E worst | E best | F worst | F best | H worst | H best | I worst | I best | J worst | J best |
+|---|---|---|---|---|---|---|---|---|---|---|
+| algo_clk | 113.9 | 138.7 | 109.9 | 118.8 | 107.2 | 124.7 | 112.3 | 130.1 | 113.7 | 133.3 |
+| ref_clk_125 | 107.9 | 135.4 | 120.9 | 135.2 | 142.3 | 147.1 | 117.6 | 160.0 | 113.3 | 149.2 |
+| rgmii_rxc | 118.2 | 139.6 | 83.4 | 153.4 | 94.8 | 185.3 | 142.6 | 187.1 | 134.5 | 169.2 |
+| word clocks, worst domain | 86.5 | 102.7 | 74.8 | 116.6 | 120.1 | 134.1 | 116.8 | 130.8 | 88.6 | 131.5 |
+| seeds meeting every clock | 0 of 4 | | 0 of 4 | | 1 of 3 | | 1 of 4 | | 1 of 4 | |
 
 ## 3 Causes and fixes
 
@@ -159,6 +186,19 @@ MDIO frame loaded without a reset, a registered read path in the algorithm
 register bank, and the lane FIFO write enable, which needs a cycle of
 schedule on grade 7 that the regionizer does not have.
 
+Set J fixes each lane's playback and spy block RAMs beside its pad and reads
+the algorithm status through flops. Seed 2 meets every clock again, and
+seeds 1 and 3 miss one word clock each, where set I missed two or three
+clocks on every seed but one. The misses of set J are the word-domain phase
+counter's valid flag into its own enable and the tag enable, with the flag's
+flop placed 70 columns from the counter logic (word clock 1 of seed 1 at
+88.6 MHz), a receiver's playback flag, still placed away from a lane whose
+block RAMs are now beside it (word clock 2 of seed 3, 4.9 ns), and on seed 4
+the MDIO frame reset, the algorithm phase counter's reset into the register
+bank's read data and the phase counter tag enable again. The phase-valid
+flag fans out to every lane of its domain, so the placer puts it at their
+centre; a copy of the flag for the counter's own logic is the next fix.
+
 ## 4 Other attempts
 
 Region constraints were tried first, with the word domains' logic in the
@@ -182,28 +222,40 @@ errors, so the FIFO write port stays as it is.
 
 ## 5 Utilization
 
-Cells of the set I seed 2 run per unit against the estimates are listed
-below. The whole image fills 70,367 of 83,640 LUT sites (84%) and 54,161
-flip-flops (65%).
+Cells of the set J seed 2 run per unit against the estimates are listed
+below. The whole image fills 70,485 of 83,640 LUT sites (84%) and 54,164
+flip-flops (65%); set I seed 2 took 70,367 LUT sites and 54,161 flip-flops.
 
 | Unit | LUT sites | Estimate | FF | EBR | Estimate | MULT | Estimate |
 |---|---|---|---|---|---|---|---|
-| Lane receivers | 15788 | 6000 | 13883 | 48 | 48 | 0 | 0 |
-| Lane transmitters | 2722 | 1600 | 3537 | 16 | 16 | 0 | 0 |
-| Regionizer | 6402 | 6000 | 3856 | 8 | 56 | 0 | 0 |
-| Linking array | 27445 | 16000 | 19379 | 0 | 0 | 67 | 44 |
-| Pileup weighting | 920 | 9000 | 1919 | 2 | 8 | 2 | 50 |
-| Sorter and output framing | 9092 | 6000 | 5713 | 0 | 0 | 0 | 0 |
-| Ethernet, registers, counters | 7221 | 3500 | 5393 | 4 | 4 | 0 | 0 |
-| Clocks, resets, event timing | 494 | 500 | 351 | 0 | 0 | 0 | 0 |
-| unassigned | 283 | | 130 | 0 | | 0 | |
-| Total | 70367 | 48600 | 54161 | 78 | 132 | 69 | 94 |
+| Lane receivers | 15811 | 6000 | 13883 | 48 | 48 | 0 | 0 |
+| Lane transmitters | 2732 | 1600 | 3537 | 16 | 16 | 0 | 0 |
+| Regionizer | 6386 | 6000 | 3856 | 8 | 56 | 0 | 0 |
+| Linking array | 27554 | 16000 | 19379 | 0 | 0 | 67 | 44 |
+| Pileup weighting | 926 | 9000 | 1919 | 2 | 8 | 2 | 50 |
+| Sorter and output framing | 9093 | 6000 | 5713 | 0 | 0 | 0 | 0 |
+| Ethernet, registers, counters | 7319 | 3500 | 5414 | 4 | 4 | 0 | 0 |
+| Clocks, resets, event timing | 483 | 500 | 351 | 0 | 0 | 0 | 0 |
+| unassigned | 181 | | 112 | 0 | | 0 | |
+| Total | 70485 | 48600 | 54164 | 78 | 132 | 69 | 94 |
 
-The placement of seed 2 is drawn in `placement_closure_g8.png` by
+The placement of set J seed 2 is drawn in `placement_closure_g8.png` by
 `tools/placement_png.py`, one block per tile coloured by the unit with the
 most cells there, with its legend below the die.
 
 ## 6 Clock crossings and RGMII pins
+
+In set J every crossing endpoint of seeds 2 and 3 on grade 8 is within its
+bound, the marker tag included. On seeds 1 and 4 the tag into word domains
+1 and 0 arrives in 8.49 and 8.45 ns against 8.33 ns, where the phase
+counter's flops were placed apart (section 3), and on grade 7 seed 1 in
+8.64 ns.
+The tag is held for 36 machine cycles after its toggle, so a late arrival
+does not change the value taken, but the bound of the interface document is
+missed on those seeds. The RGMII checks of set J give the figures of set I
+on grade 8, met on all four seeds, and on grade 7 seed 1 the receive inputs
+miss the window by 0.494 ns (1.021 to 1.379 ns against −0.747 to 0.885 ns),
+seed 2 by 0.053 ns.
 
 Every crossing endpoint of set I on grade 8 is within its bound, the marker
 tag into the word-domain phase counters included (7.71 ns at worst against
