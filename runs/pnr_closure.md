@@ -188,8 +188,8 @@ schedule on grade 7 that the regionizer does not have.
 
 Set J fixes each lane's playback and spy block RAMs beside its pad and reads
 the algorithm status through flops. Seed 2 meets every clock again, and
-seeds 1 and 3 miss one word clock each, where set I missed two or three
-clocks on every seed but one. The misses of set J are the word-domain phase
+seeds 1 and 3 miss one word clock each, where set I missed one to three
+clocks on each of its other seeds. The misses of set J are the word-domain phase
 counter's valid flag into its own enable and the tag enable, with the flag's
 flop placed 70 columns from the counter logic (word clock 1 of seed 1 at
 88.6 MHz), a receiver's playback flag, still placed away from a lane whose
