@@ -70,10 +70,9 @@ module ctrl_bridge (
     // The answer code and data read 0 outside the answer, and the data also
     // with any code but OK, so the answers of all bridges can be ORed. The
     // timeout count belongs to the bus sequencer, which runs one access at
-    // a time.
-    // The read data of an answer leaves the control reset out, so its 32
-    // flops take a reset-free gate of local flops. In a control reset the
-    // register block answers every request itself and ignores it.
+    // a time. The read data leaves the control reset out, so its 32 flops
+    // take a reset-free gate of local flops. In a control reset the register
+    // block answers every request itself and ignores it.
     always @(posedge clk_ctrl)
         done_rdata <= (state == BUSY && ack_ctrl && code_dom == `CODE_OK) ? rdata_dom : 32'd0;
 

@@ -76,7 +76,6 @@ module ctrl_word_regs #(
             lane_pulses[4*n +: 4] = {rx_lock[n], rx_unlock[n], rx_bad_frame[n], rx_crc_error[n]};
     end
 
-    wire        count_done;
     // The domain reset crosses the die from the clock and reset unit, so it
     // ends in a flop here. The bank leaves reset one cycle after the bridge's
     // domain half, and the first request needs at least four more to arrive.
@@ -87,6 +86,7 @@ module ctrl_word_regs #(
     always @(posedge clk)
         rst_local <= rst;
 
+    wire        count_done;
     wire [31:0] count_value;
     reg         count_read;
     reg  [5:0]  count_index;

@@ -298,6 +298,7 @@ module lane_tx (
     // the flag that steers the line stays beside the lane.
     always @(posedge clk)
         play_active <= play_running;
+
     wire [3:0] line_nibble = play_running ? play_nibble : frame_nibble;
 
     always @(posedge clk)
