@@ -57,7 +57,7 @@ Outside CI:
 The RTL figures below come from commit b2aad8f and the runs recorded in
 `runs/`: the benches in `runs/bench_top.md` and the place-and-route runs of
 the complete image in `runs/pnr_closure.md` (set J). Later commits change
-only documents and run records.
+only documents, run records, and comments and spacing in the RTL.
 
 ### Met
 
