@@ -78,12 +78,14 @@ marker_toggle     in    1         flips on every delayed marker (event domain)
 marker_tag        in    8         tag of the latest marker, stable while toggle is
 phase             out   9         0 to PERIOD−1, 0 at the crossed marker
 phase_valid       out   1         loaded since reset
+valid_next        out   1         next value of phase_valid, for the lanes' copies
 tag               out   8         tag of the current event
 phase_error       out   1         one-cycle pulse, marker more than ±1 off
 ================= ===== ========= =================================================
 
-The toggle passes a two-flop synchronizer, and ``marker_tag`` is sampled on
-the synchronized edge. Phase reads 0 while phase_valid is low. The tag is
+The toggle passes a three-flop synchronizer. ``marker_tag`` is copied into a
+flop of the domain in every cycle, and the tag is loaded from that copy on the
+synchronized edge, one cycle after the copy has taken the new tag. Phase reads 0 while phase_valid is low. The tag is
 stable for 36 machine cycles after the toggle.
 
 The counter keeps its own flags for phases PERIOD−2, PERIOD−1 and 0, each
@@ -91,7 +93,14 @@ set one cycle ahead, and judges the marker and enables the tag from them
 alone. The marker check and the tag's enable are then one gate from
 flip-flops and share no decode with the units that compare the phase, which
 the placer may put anywhere in the domain. The path from ``marker_tag`` to
-the tag flops is bounded by one word period in the clock-crossing check.
+its copy is a route with no logic, bounded by one period of the domain clock
+in the clock-crossing check.
+
+The phase-valid flag reaches every lane of a word domain. Each receiver and
+transmitter therefore takes its own flop of the flag, a ``flag_copy``
+registered from ``valid_next``, which equals ``phase_valid`` in every cycle
+and asserts so in simulation. The counter's own flop serves only the counter
+and the register bank.
 
 5 Lane FIFO
 ===========

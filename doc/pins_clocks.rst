@@ -229,18 +229,22 @@ Reset             Clock         Held while
 control_rst       control_clk   16 cycles after configuration or soft_reset_control
 event_rst         event_clk     start-up not done or soft_reset_event
 algo_rst          algo_clk      start-up not done or soft_reset_algo
-algo_phase_rst    algo_clk      as algo_rst, or soft_reset_event
+algo_phase_rst    algo_clk      as algo_rst (the same signal)
+algo_bank_rst     algo_clk      as algo_rst, through a synchronizer of its own
 word_rst[w]       word_clk[w]   start-up not done or soft_reset_word[w]
-word_phase_rst[w] word_clk[w]   as word_rst[w], or soft_reset_event
+word_phase_rst[w] word_clk[w]   as word_rst[w] (the same signal)
 lane_rst[l]       word of lane  as word_rst of its domain, or soft_reset_lane[l]
 ddr_rst[w]        none          gearbox reset of the start-up sequence
 ================= ============= ====================================================
 
-The phase resets serve the ``event_phase`` counters. A reset of the event
-domain sets the tag to 8'hFF, and every phase counter must then wait for
-the next crossed marker, so the event reset is part of their reset. The
-marker toggle is never reset, because a cleared toggle would look like a
-marker to every counter.
+The phase resets serve the ``event_phase`` counters. An event reset sets the
+tag to 8'hFF and leaves the phase counters running, so they take the reset
+of their own domain only; the next marker then carries the restarted tag.
+The marker toggle is never reset, because a cleared toggle would look like a
+marker to every counter. ``algo_bank_rst`` resets the algorithm register
+bank and its bridge half. It takes the same hold as ``algo_rst`` through a
+second synchronizer, which the placer keeps beside the bank, and may leave
+reset one cycle apart from it.
 
 4.2 Software Reset Inputs
 -------------------------
@@ -322,8 +326,8 @@ pin is set by the fabric route to PLL_A and is not yet budgeted.
 reset. The counter shows phase 0 three clock cycles after the toggle reaches
 its input. A marker is on time when it falls on the counter's phase 0 or one
 cycle either side, and the counter is then left alone. Any other marker
-reloads the counter to phase 0, sets the tag from ``marker_tag`` and gives a
-one-cycle ``phase_error``. The tag steps with the counter at the wrap. A
+reloads the counter to phase 0, sets the tag from a copy of ``marker_tag``
+taken in the cycle before, and gives a one-cycle ``phase_error``. The tag steps with the counter at the wrap. A
 marker on or after phase 0 rewrites it, and an early marker leaves it to the
 step. The first marker after reset loads the counter without an error.
 
@@ -358,6 +362,7 @@ word_clk           out   4                  word clock of W0 to W3
 event_rst          out   1     event        event domain reset
 algo_rst           out   1     algorithm    algorithm domain reset
 algo_phase_rst     out   1     algorithm    reset of the algorithm phase counter
+algo_bank_rst      out   1     algorithm    reset of the algorithm register bank
 word_rst           out   4     word w       word domain reset
 word_phase_rst     out   4     word w       reset of the word phase counter
 lane_rst           out   24    word of lane input lane reset

@@ -29,6 +29,10 @@ TRANSMIT_SKEW_NS = 0.4
 # nextpnr gives a pip without a Trellis timing class this delay, and adds a
 # fixed IOLOGIC clock-to-out to the arrivals of its report
 DEFAULT_PIP_PS = 50
+
+# The receive inputs pass the DELAYF of their IOLOGIC. Its tap is an assumed
+# figure, the one the primitive models use; the timing database has none.
+DELAY_TAP_PS = 25
 NEXTPNR_IOLOGIC_CLOCK_TO_OUT_PS = 500
 MATCH_PS = 1.5
 
@@ -359,6 +363,25 @@ def placement(design):
     return rows, iologic
 
 
+def input_taps(design, cell):
+    """Taps of the input delay in an IOLOGIC; an IOLOGIC without a DELAYF has
+    no DELAY settings and no delay."""
+    parameters = design.cells[cell]["parameters"]
+    value = parameters.get("DELAY.DEL_VALUE")
+    if value is None:
+        if any(name.startswith("DELAY.") for name in parameters):
+            raise CheckError("%s has DELAY settings without DEL_VALUE" % cell)
+        return 0
+    try:
+        # yosys and nextpnr write integer parameters as 32-bit binary strings
+        taps = int(value, 2) if len(value) == 32 and set(value) <= {"0", "1"} else int(value)
+    except ValueError:
+        raise CheckError("%s has DELAY.DEL_VALUE %r" % (cell, value))
+    if not 0 <= taps <= 127:
+        raise CheckError("%s has DELAY.DEL_VALUE %d, outside 0 to 127" % (cell, taps))
+    return taps
+
+
 def arrival(endpoint):
     delay = endpoint["delay"]
     return 1000.0 * (max(delay) if isinstance(delay, list) else float(delay))
@@ -479,6 +502,7 @@ def check(routed, report_path, nextpnr, trellis_db):
     bound = "%.3f to %.3f" % (low_bound, high_bound)
     clock_pad = design.pad(RECEIVE_CLOCK)
     inputs = []
+    delays = []
     for port in RECEIVE:
         try:
             if port not in hops:
@@ -488,6 +512,9 @@ def check(routed, report_path, nextpnr, trellis_db):
                 raise CheckError("is not clocked from the %s pad" % RECEIVE_CLOCK)
             clock_parts = [buffer(clock_pad, "PAD", "PADDI")] + [hop.price(answer, database) for hop in clock]
             data_parts = [buffer(design.pad(port), "PAD", "PADDI")] + [hop.price(answer, database) for hop in data]
+            taps = input_taps(design, iologic[port])
+            delays.append(taps)
+            data_parts.append((taps * DELAY_TAP_PS, taps * DELAY_TAP_PS))
         except CheckError as error:
             print("rgmii_check: %s %s" % (port, error), file=sys.stderr)
             rows.append((2, port, "-", bound, False))
@@ -540,6 +567,10 @@ def check(routed, report_path, nextpnr, trellis_db):
     if inputs:
         terms.append(("Input buffer PAD to PADDI", span((min(part[0] for part in inputs),
                                                          max(part[1] for part in inputs))), "timing database"))
+    if delays:
+        terms.append(("DELAYF on the data input, %s" % counted(sorted(set(delays)), "tap"),
+                      span((min(delays) * DELAY_TAP_PS, max(delays) * DELAY_TAP_PS)),
+                      "assumed, %d ps a tap" % DELAY_TAP_PS))
     terms.append(("IDDRX1F set-up and hold of D, rising CLK",
                   "%.3f and %.3f" % (setup / 1000.0, hold / 1000.0), "timing database"))
     terms.append(("IDDRX1F set-up and hold of D, falling CLK",

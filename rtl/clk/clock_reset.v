@@ -31,6 +31,7 @@ module clock_reset (
     output wire        event_rst,
     output wire        algo_rst,
     output wire        algo_phase_rst,
+    output wire        algo_bank_rst,
     output wire [3:0]  word_rst,
     output wire [3:0]  word_phase_rst,
     output wire [23:0] lane_rst,
@@ -419,6 +420,12 @@ module clock_reset (
     // An event reset leaves the phase counters running, so they share the
     // domain reset.
     assign algo_phase_rst = algo_rst;
+
+    // The algorithm register bank takes the same hold through a synchronizer
+    // of its own, which the placer keeps beside the bank: the domain reset
+    // reaches units all over the die, and the bank's paths from it pass
+    // logic before their flops. The two may leave reset one cycle apart.
+    reset_sync algo_bank_reset (.clk(algo_clk), .hold(algo_hold), .rst(algo_bank_rst));
 
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : word_reset

@@ -11,6 +11,7 @@ module event_phase #(
     input  wire [7:0] marker_tag,
     output reg  [8:0] phase,
     output reg        phase_valid,
+    output wire       valid_next,
     output reg  [7:0] tag,
     output reg        phase_error
 );
@@ -28,12 +29,21 @@ module event_phase #(
 
     wire marker = toggle_sync[2] ^ toggle_sync[1];
 
+    // The event clock domain changes the tag with the toggle. A marker is
+    // loaded two cycles after the toggle reaches the first synchronizer
+    // stage, so the copy of the tag taken in every cycle holds the new tag
+    // one cycle before it is loaded. The copy ends the crossing in a flop
+    // with no logic before it, and the path into it is bounded by one period
+    // of this clock.
+    reg [7:0] tag_in;
+
+    always @(posedge clk)
+        tag_in <= marker_tag;
+
     // ---------------------------------------------------------------- phase flags
     // The counter keeps its own flags for phases LAST - 1, LAST and 0, set a
     // cycle ahead, so that the marker check and the tag enable are one gate
-    // from flip-flops and share no decode with the users of the phase. The
-    // tag is taken from the event clock domain in this cycle, and the path
-    // into it is bounded by one word period.
+    // from flip-flops and share no decode with the users of the phase.
     reg at_before;    // phase == LAST - 1
     reg at_last;      // phase == LAST
     reg at_zero;      // phase == 0
@@ -69,7 +79,7 @@ module event_phase #(
             // phase 0 with its flags in the next cycle
             {phase, at_before, at_last, at_zero} <= {9'd0, 3'b001};
             phase_valid <= 1'b1;
-            tag         <= marker_tag;
+            tag         <= tag_in;
             phase_error <= phase_valid;
         end else if (phase_valid) begin
             phase     <= at_last ? 9'd0 : phase + 9'd1;
@@ -78,10 +88,14 @@ module event_phase #(
             at_zero   <= at_last;
 
             if (marker && !at_before)
-                tag <= marker_tag;
+                tag <= tag_in;
             else if (at_last)
                 tag <= tag + 8'd1;
         end
     end
+
+    // The next value of phase_valid, for copies that users keep beside
+    // themselves. A copy registered from it equals phase_valid in every cycle.
+    assign valid_next = ~rst & (reload | phase_valid);
 
 endmodule

@@ -14,7 +14,8 @@ module reset_sync (
 
     initial chain = 3'b111;
 
-    always @(posedge clk or posedge hold)
+    // keep stops synthesis from merging two synchronizers of one hold
+    (* keep *) always @(posedge clk or posedge hold)
         if (hold)
             chain <= 3'b111;
         else

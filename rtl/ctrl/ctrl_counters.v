@@ -72,12 +72,13 @@ module ctrl_counters #(
 
     // ---------------------------------------------------------------- visit
 
-    // The visit runs in three cycles: the entry at the pointer is fetched
+    // The visit runs in four cycles: the entry at the pointer is fetched
     // from the RAM, then the amount to add is clamped to the room left below
-    // 32'hFFFF_FFFF, then the sum is written back, so the carry out stays
-    // unused and no cycle holds both the RAM read and the adder. An entry is
-    // visited again after COUNT cycles, long after its write. The fetch is
-    // zeroed while a clear sweeps, so the sweep writes 0 through the adder.
+    // 32'hFFFF_FFFF, then the sum is formed into a register, then it is
+    // written back. The carry out stays unused and no cycle holds both the
+    // RAM read and the adder. An entry is visited again after COUNT cycles,
+    // at least eight, long after its write. The fetch is zeroed while a clear
+    // sweeps, so the sweep writes 0 through the adder.
     reg  [INDEX-1:0]   fetch_index;
     reg  [31:0]        fetch_value;
     reg  [PENDING-1:0] fetch_taken;
@@ -130,6 +131,18 @@ module ctrl_counters #(
         end
     end
 
+    // The sum is written back from a register of its own, so the adder and
+    // the RAM's write port need not sit together on the die.
+    reg  [INDEX-1:0]   write_index;
+    reg  [31:0]        write_value;
+    reg                write_valid;
+
+    always @(posedge clk) begin
+        write_index <= stage_index;
+        write_value <= next;
+        write_valid <= stage_valid;
+    end
+
     // A bank of 2**k + 1 entries keeps its last entry in flip-flops, since a
     // third RAM block would cost more than the register.
     generate
@@ -141,10 +154,10 @@ module ctrl_counters #(
             assign entry = (pointer == LAST[INDEX-1:0]) ? memory_last : memory[pointer[INDEX-2:0]];
 
             always @(posedge clk)
-                if (stage_valid && stage_index == LAST[INDEX-1:0])
-                    memory_last <= next;
-                else if (stage_valid)
-                    memory[stage_index[INDEX-2:0]] <= next;
+                if (write_valid && write_index == LAST[INDEX-1:0])
+                    memory_last <= write_value;
+                else if (write_valid)
+                    memory[write_index[INDEX-2:0]] <= write_value;
         end else begin : whole
             (* ram_style = "distributed" *)
             reg [31:0] memory [0:LAST];
@@ -152,8 +165,8 @@ module ctrl_counters #(
             assign entry = memory[pointer];
 
             always @(posedge clk)
-                if (stage_valid)
-                    memory[stage_index] <= next;
+                if (write_valid)
+                    memory[write_index] <= write_value;
         end
     endgenerate
 

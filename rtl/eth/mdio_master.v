@@ -26,9 +26,17 @@ module mdio_master (
     localparam [5:0] TURNAROUND_BIT = 6'd46;
     localparam [5:0] READ_DATA_BIT  = 6'd48;
 
+    // From the period end with this bit count on, the next bit comes from
+    // the frame register. Bits 0 to 31 are the preamble.
+    localparam [5:0] FRAME_FROM     = 6'd31;
+
     reg  [5:0]  cycle;
     reg  [5:0]  bit_count;
-    reg  [62:0] frame;
+
+    // The frame register holds the 32 bits after the preamble. The preamble
+    // is sent from the bit count, so that no load of the register is a
+    // constant, which synthesis would turn into a set on its reset line.
+    reg  [31:0] frame;
     reg         reading;
     reg         drive;
     reg         mdio_out;
@@ -60,7 +68,7 @@ module mdio_master (
                 cycle     <= 6'd0;
                 bit_count <= 6'd0;
                 reading   <= mdio_command[31:30] == 2'b10;
-                frame     <= {31'h7FFF_FFFF, 2'b01, mdio_command[31:30], mdio_command[25:16],
+                frame     <= {2'b01, mdio_command[31:30], mdio_command[25:16],
                               2'b10, mdio_command[15:0]};
                 drive     <= 1'b1;
                 mdio_out  <= 1'b1;
@@ -80,8 +88,12 @@ module mdio_master (
             if (period_end) begin
                 mdc       <= 1'b0;
                 bit_count <= bit_count + 6'd1;
-                frame     <= {frame[61:0], 1'b1};
-                mdio_out  <= frame[62];
+                if (bit_count >= FRAME_FROM) begin
+                    frame    <= {frame[30:0], 1'b1};
+                    mdio_out <= frame[31];
+                end else begin
+                    mdio_out <= 1'b1;
+                end
                 drive     <= !(reading && bit_count + 6'd1 >= TURNAROUND_BIT);
                 if (bit_count == 6'd63) begin
                     mdio_busy        <= 1'b0;

@@ -20,6 +20,7 @@ module lane_mem (
     input  wire        play_enable,
     input  wire [8:0]  play_last,
     output reg         play_active,
+    output wire        play_lane,
     input  wire        play_frame_end,
     output wire [3:0]  play_nibble,
 
@@ -123,17 +124,24 @@ module lane_mem (
 
     wire play_load = play_active & (play_count == 3'd7);
 
+    // play_lane is a second flop of the same flag for the lane's line
+    // multiplexer. The memory side and the lane sit apart on the die, and
+    // one flop for both ends up far from one of them.
+    wire play_next = ~rst & (play_frame_end ? play_on : play_active);
+
+    initial play_active = 1'b0;
+
+    always @(posedge clk)
+        play_active <= play_next;
+
+    flag_copy lane_copy (.clk(clk), .next(play_next), .flag(play_active), .copy(play_lane));
+
     // play_address is the word in play_shift and play_fetch the word after
     // it. LAST is taken whenever the loop starts again at word 0. While
     // playback is idle the loop is held at its start, with word 0 in
     // play_shift, so the frame end only sets play_active and its path from
     // the lane's frame timing ends in one flop.
     always @(posedge clk) begin
-        if (rst)
-            play_active <= 1'b0;
-        else if (play_frame_end)
-            play_active <= play_on;
-
         if (!play_active) begin
             play_count   <= 3'd0;
             play_address <= 9'd0;

@@ -124,10 +124,13 @@ module lane_rx (
     wire [3:0] play_nibble;
     wire       play_running;
 
-    // The register bank reads a copy of the playback flag a cycle late, so
-    // the flag that steers the line stays beside the lane.
+    // The memory keeps two flops of the playback flag: play_running steers
+    // the line beside the lane, and play_memory is the memory side's own.
+    // The register bank reads a copy of the memory side's flag a cycle late.
+    wire       play_memory;
+
     always @(posedge clk)
-        play_active <= play_running;
+        play_active <= play_memory;
 
     always @(posedge clk)
         nominal_start <= phase_valid & (phase == `PF_WORD_PERIOD - 1);
@@ -658,7 +661,8 @@ module lane_rx (
         .mem_rdata       (mem_rdata),
         .play_enable     (play_enable),
         .play_last       (play_last),
-        .play_active     (play_running),
+        .play_active     (play_memory),
+        .play_lane       (play_running),
         .play_frame_end  (nominal_start),
         .play_nibble     (play_nibble),
         .spy_arm         (spy_arm),

@@ -294,10 +294,13 @@ module lane_tx (
     wire [3:0] play_nibble;
     wire       play_running;
 
-    // The register bank reads a copy of the playback flag a cycle late, so
-    // the flag that steers the line stays beside the lane.
+    // The memory keeps two flops of the playback flag: play_running steers
+    // the line beside the lane, and play_memory is the memory side's own.
+    // The register bank reads a copy of the memory side's flag a cycle late.
+    wire       play_memory;
+
     always @(posedge clk)
-        play_active <= play_running;
+        play_active <= play_memory;
 
     wire [3:0] line_nibble = play_running ? play_nibble : frame_nibble;
 
@@ -380,7 +383,8 @@ module lane_tx (
         .mem_rdata       (mem_rdata),
         .play_enable     (play_enable),
         .play_last       (play_last),
-        .play_active     (play_running),
+        .play_active     (play_memory),
+        .play_lane       (play_running),
         .play_frame_end  (frame_end),
         .play_nibble     (play_nibble),
         .spy_arm         (spy_arm),

@@ -46,6 +46,7 @@ module pfcorr_top #(
     wire        algo_clk;
     wire        algo_rst;
     wire        algo_phase_rst;
+    wire        algo_bank_rst;
     wire [3:0]  edge_clk;
     wire [3:0]  word_clk;
     wire [3:0]  word_rst;
@@ -85,6 +86,7 @@ module pfcorr_top #(
         .event_rst          (event_rst),
         .algo_rst           (algo_rst),
         .algo_phase_rst     (algo_phase_rst),
+        .algo_bank_rst      (algo_bank_rst),
         .word_rst           (word_rst),
         .word_phase_rst     (word_phase_rst),
         .lane_rst           (lane_rst),
@@ -109,12 +111,14 @@ module pfcorr_top #(
         .marker_tag    (marker_tag),
         .phase         (algo_phase),
         .phase_valid   (algo_phase_valid),
+        .valid_next    (),
         .tag           (algo_tag),
         .phase_error   (algo_phase_error)
     );
 
     wire [4*9-1:0] word_phase;
     wire [3:0]     word_phase_valid;
+    wire [3:0]     word_valid_next;
     wire [4*8-1:0] word_tag;
     wire [3:0]     word_phase_error;
 
@@ -131,6 +135,7 @@ module pfcorr_top #(
                 .marker_tag    (marker_tag),
                 .phase         (word_phase[9*w +: 9]),
                 .phase_valid   (word_phase_valid[w]),
+                .valid_next    (word_valid_next[w]),
                 .tag           (tag_count),
                 .phase_error   (word_phase_error[w])
             );
@@ -200,6 +205,14 @@ module pfcorr_top #(
             reset_pipe write_reset_pipe    (.clk(word_clk[D]), .rst_in(word_rst[D]), .rst_out(fifo_write_reset));
             reset_pipe read_reset_pipe     (.clk(algo_clk),    .rst_in(algo_rst),    .rst_out(fifo_read_reset));
 
+            // The phase-valid flag reaches every lane of the domain, so each
+            // lane has a flop of its own, and the counter's flop stays with
+            // the counter.
+            wire lane_phase_valid;
+
+            flag_copy phase_valid_copy (.clk(word_clk[D]), .next(word_valid_next[D]),
+                                        .flag(word_phase_valid[D]), .copy(lane_phase_valid));
+
             lane_in_phy phy (
                 .pad             (rx_lane[l]),
                 .edge_clk        (edge_clk[D]),
@@ -216,7 +229,7 @@ module pfcorr_top #(
                 .clk             (word_clk[D]),
                 .rst             (receiver_reset),
                 .phase           (word_phase[9*D +: 9]),
-                .phase_valid     (word_phase_valid[D]),
+                .phase_valid     (lane_phase_valid),
                 .tag             (word_tag[8*D +: 8]),
                 .rx_nibble       (nibble),
                 .delay_move      (delay_move),
@@ -501,6 +514,11 @@ module pfcorr_top #(
             reset_pipe buffer_algo_reset_pipe (.clk(algo_clk),    .rst_in(algo_rst),    .rst_out(buffer_algo_reset));
             reset_pipe buffer_word_reset_pipe (.clk(word_clk[D]), .rst_in(word_rst[D]), .rst_out(buffer_word_reset));
 
+            wire lane_phase_valid;
+
+            flag_copy phase_valid_copy (.clk(word_clk[D]), .next(word_valid_next[D]),
+                                        .flag(word_phase_valid[D]), .copy(lane_phase_valid));
+
             out_buffer buffer (
                 .algo_clk      (algo_clk),
                 .algo_rst      (buffer_algo_reset),
@@ -521,7 +539,7 @@ module pfcorr_top #(
                 .clk                (word_clk[D]),
                 .rst                (word_rst[D]),
                 .phase              (word_phase[9*D +: 9]),
-                .phase_valid        (word_phase_valid[D]),
+                .phase_valid        (lane_phase_valid),
                 .tag                (word_tag[8*D +: 8]),
                 .tx_nibble          (nibble),
                 .ob_rd_tag          (rd_tag),
@@ -715,7 +733,7 @@ module pfcorr_top #(
         .marker_delay          (marker_delay),
         .event_tag             (marker_tag),
         .clk_algo              (algo_clk),
-        .rst_algo              (algo_rst),
+        .rst_algo              (algo_bank_rst),
         .algo_phase_valid      (algo_phase_valid),
         .algo_phase_error      (algo_phase_error),
         .region_count_strobe   (rg_count_strobe),

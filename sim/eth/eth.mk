@@ -19,7 +19,7 @@ ETH_IVERILOG := iverilog -g2012 -Wall -Wno-timescale -Y .v \
 unit-eth: unit-eth-mac unit-eth-engine
 
 # ---------------------------------------------------------------- builds
-$(ETH_BUILD)/tb_eth_mac.vvp: $(ETH_DIR)/tb_eth_mac.v $(ETH_RTL) $(ETH_ROOT)/sim/prims/IDDRX1F.v \
+$(ETH_BUILD)/tb_eth_mac.vvp: $(ETH_DIR)/tb_eth_mac.v $(ETH_RTL) $(ETH_ROOT)/sim/prims/IDDRX1F.v $(ETH_ROOT)/sim/prims/DELAYF.v \
                              $(ETH_ROOT)/sim/prims/ODDRX1F.v
 	@test -f $(ETH_ROOT)/rtl/eth/eth_mac.v || { echo "rtl/eth/eth_mac.v is missing"; exit 1; }
 	@mkdir -p $(@D)
