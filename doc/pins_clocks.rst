@@ -452,9 +452,10 @@ marker has no budget yet. The RGMII budget is given in section 12.
 
 The PHY adds the clock delay on the receive side, so RXC reaches the pins
 centred in each half-period data window and the pins are taken by IDDRX1F
-on RXC without a DELAYF. The window at the FPGA balls is derived below from
-the figures of the RGMII specification, version 2.0, for a transmitter with
-the delay inside.
+on RXC. Inside the FPGA the clock takes the longer path, so each data input
+passes a DELAYF fixed at 32 taps ahead of its IDDRX1F. The window at the
+FPGA balls is derived below from the figures of the RGMII specification,
+version 2.0, for a transmitter with the delay inside.
 
 ================================================ ========= ======== ==================
 Item                                             Set-up ns Hold ns  Source
@@ -474,7 +475,8 @@ routing the rgmii_rxc ball reaches its PCLKT1_1 entry only through its
 DLLDEL, so the routed clock takes fabric wires to the DCCA instead (section
 12.3).
 With D_clock the delay from the rgmii_rxc ball to the SCLK of an IDDRX1F,
-D_data the delay from its data ball to its D input, and t_SU and t_H the
+D_data the delay from its data ball to its D input, DELAYF included, and
+t_SU and t_H the
 set-up and hold times of the IDDRX1F, every receive input must meet the
 condition below.
 
@@ -553,6 +555,7 @@ Pips without a timing class                      0.050 each     0.050 each     a
 Global network joins without a pip               0              0              assumed, nextpnr has none
 DCCA, CLKI to CLKO                               0              0              assumed, nextpnr holds 0
 Input buffer LVCMOS25, PAD to PADDI              0.826 to 0.876 0.857 to 0.940 timing database
+DELAYF of the receive data, 32 taps              0.800          0.800          assumed, 25 ps a tap
 IDDRX1F set-up and hold of D, rising CLK         0.305, 0.197   0.353, 0.215   timing database
 IDDRX1F set-up and hold of D, falling CLK        0.305, 0.197   0.353, 0.215   assumed equal to rising
 ODDRX1F, CLK to IOLDO                            0.739 to 0.743 0.861 to 0.865 timing database
@@ -578,6 +581,8 @@ use. The clock therefore reaches its DCCA through fabric wires and a PCLKCIB
 entry, and that delay changes from seed to seed. The ref_clk_125
 ball (PT71A) has a pip straight to its dedicated entry. A later clock moves
 the capture towards the end of the data window, so the upper bound of check
-2 is the one at risk. If it is missed, the data inputs need a DELAYF of
-their own, or the PHY receive delay is turned off and the delay made up in
-the FPGA.
+2 was the one at risk. Without the DELAYF the routed difference reached
+0.750 to 1.379 ns over the runs of both grades, against an upper bound of
+0.885 ns on grade 7. The 32 taps take 0.800 ns off it, which leaves room on
+both sides for a tap between 20 and 30 ps and for the unpriced global
+network, whose delay adds to D_clock.
