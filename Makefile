@@ -31,7 +31,7 @@ all: cmodel
 
 # ---------------------------------------------------------------- continuous integration
 TEST_STAGES := model-test cases-check lint check-lpf clock-benches control-bench unit unit-eth \
-               unit-lane-rx-mem tb-short synth pack mutants
+               unit-lane-rx-mem tb-short tb-coverage four-state synth pack mutants
 
 test: $(TEST_STAGES)
 	@echo "stages: $(words $(TEST_STAGES)) passed, 0 failed"
@@ -65,6 +65,8 @@ clock-benches:
 	LANE_RX_TIMED_OUT=$(B)/clk/lane_rx_timed sim/lane_rx_timed/run.sh
 
 -include sim/top/tb.mk
+-include sim/top/coverage.mk
+-include sim/fourstate/fourstate.mk
 include sim/eth/eth.mk
 include sim/unit/lane_rx_mem/lane_rx_mem.mk
 
@@ -159,6 +161,7 @@ mutants: cmodel
 release:
 	$(MAKE) test
 	$(MAKE) tb-full tb-full-g7
+	$(MAKE) four-state GRADE=7
 	$(MAKE) pnr GRADE=8
 	$(MAKE) pnr GRADE=7
 	$(MAKE) bitstream GRADE=8

@@ -719,3 +719,25 @@ Target                    Block and checks                      Description
 ``clock-benches``         clock and reset unit, event phase     ``sim/prims/run.sh``,
                           counter, timed lane receiver          ``sim/lane_rx_timed/run.sh``
 ========================= ===================================== ================================
+
+3 Coverage and Four-State Run
+=============================
+
+Two further targets run in ``make test``. ``tb-coverage`` builds the grade 8
+top-level bench with Verilator line coverage, runs the set of ``tb-short``,
+merges the coverage files of the runs and fails below 90% of the lines of
+``rtl/``. Lines of ``ifndef SYNTHESIS`` checks are left out of the total. A
+file with only continuous assignments and instances has no coverage points
+and is accepted when its module is instantiated. ``four-state`` runs the
+whole image in Icarus from configuration, with every register at its own
+initial value or x, through start-up and 20 idle events. It fails on an x or
+z at a driven output port or at a checked reset, phase or control signal of
+a domain after its reset, and on an assertion of the RTL. The figures are
+listed below.
+
+================ ========================================== ===================
+Target           Result                                     Record
+================ ========================================== ===================
+``tb-coverage``  96.0% of 3,431 lines of ``rtl/``           ``runs/coverage.md``
+``four-state``   93 of 93 checks on each grade, two runs    ``runs/fourstate.md``
+================ ========================================== ===================

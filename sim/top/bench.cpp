@@ -17,6 +17,12 @@
 #include "Vpfcorr_top.h"
 #include "verilated.h"
 #include "verilated_vpi.h"
+
+#if VM_COVERAGE
+#include <unistd.h>
+
+#include "verilated_cov.h"
+#endif
 #if VM_TRACE_FST
 #include "verilated_fst_c.h"
 using TraceFile = VerilatedFstC;
@@ -153,9 +159,36 @@ Bench::Bench(const Config& config) : config_(config), grade_(gradeOf(config.grad
 Bench::~Bench()
 {
     active_ = nullptr;
-    if (top_)
+    if (top_) {
         top_->final();
+#if VM_COVERAGE
+        writeCoverage();
+#endif
+    }
 }
+
+#if VM_COVERAGE
+// A coverage build writes one file per run into TB_COVERAGE_DATA, and a run
+// without the folder fails, so that no run goes uncounted.
+void Bench::writeCoverage()
+{
+    const char* folder = std::getenv("TB_COVERAGE_DATA");
+    if (!folder || !*folder) {
+        std::printf("FAIL coverage build run without TB_COVERAGE_DATA\n");
+        std::fflush(stdout);
+        std::exit(1);
+    }
+    std::string path = std::string(folder) + "/run_XXXXXX.dat";
+    int handle = mkstemps(&path[0], 4);
+    if (handle < 0) {
+        std::printf("FAIL cannot create a coverage file in %s\n", folder);
+        std::fflush(stdout);
+        std::exit(1);
+    }
+    close(handle);
+    context_->coveragep()->write(path);
+}
+#endif
 
 bool readExpected(const std::string& path,
                   std::vector<std::array<pf::FrameBits, pf::kOutputLanes>>& frames,

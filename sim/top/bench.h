@@ -336,6 +336,9 @@ public:
     std::vector<std::array<const OutputFrame*, pf::kOutputLanes>> received;
 
 private:
+#if VM_COVERAGE
+    void writeCoverage();
+#endif
     void machineRise();
     void machineFall();
     void bitInstant(int slot);
