@@ -135,7 +135,8 @@ $(PNR_DIR)/s%/routed.json: $(SYNTH_DIR)/$(TOP).json $(LPF) $(FLOORPLAN) tools/la
 pnr: $(foreach s,$(SEEDS),$(PNR_DIR)/s$(s)/routed.json)
 
 # Every report is written and shown, and the target fails if any of them
-# failed: a missed clock, a crossing over its bound or an RGMII check.
+# failed: a missed clock, a crossing over its bound, a hold bound, or an
+# RGMII, lane or marker check.
 pnr-summary:
 	@status=0; \
 	python3 tools/pnr_summary.py $(foreach s,$(SEEDS),$(PNR_DIR)/s$(s)/nextpnr.log) \
@@ -145,10 +146,16 @@ pnr-summary:
 	cat $(PNR_DIR)/units.md; \
 	python3 tools/crossing_check.py $(foreach s,$(SEEDS),$(PNR_DIR)/s$(s)/report.json) \
 	    > $(PNR_DIR)/crossings.md || status=1; cat $(PNR_DIR)/crossings.md; \
+	python3 tools/hold_check.py $(foreach s,$(SEEDS),$(PNR_DIR)/s$(s)) \
+	    > $(PNR_DIR)/hold.md || status=1; cat $(PNR_DIR)/hold.md; \
 	for s in $(SEEDS); do \
 	    python3 tools/rgmii_check.py $(PNR_DIR)/s$$s/routed.json $(PNR_DIR)/s$$s/report.json || status=1; \
 	    echo; \
 	done > $(PNR_DIR)/rgmii.md; cat $(PNR_DIR)/rgmii.md; \
+	for s in $(SEEDS); do \
+	    python3 tools/io_check.py $(PNR_DIR)/s$$s/routed.json $(PNR_DIR)/s$$s/report.json || status=1; \
+	    echo; \
+	done > $(PNR_DIR)/io.md; cat $(PNR_DIR)/io.md; \
 	exit $$status
 
 bitstream: $(PNR_DIR)/s$(SEED)/routed.json

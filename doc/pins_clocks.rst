@@ -8,8 +8,9 @@ Slice Correlator: Pins, Clocks and Resets
 The image uses the left and right banks (2, 3, 6 and 7) at 2.5 V for the 24
 input lanes, the 8 output lanes, the machine clock and the event marker, and
 the top bank 1 at 2.5 V for Ethernet. Three PLLs take their reference from
-the machine clock pin. PLL_A makes the event and algorithm clocks, and PLL_L
-and PLL_R make the 240 MHz edge clocks of the left and right banks. Each of
+the machine clock pin. PLL_A makes the algorithm clock, PLL_L and PLL_R
+make the 240 MHz edge clocks of the left and right banks, and PLL_R also
+makes the event clock. Each of
 the four lane banks has its own edge clock gate (ECLKSYNCB) and divider
 (CLKDIVF), which give the four word domains W0 to W3. The control domain
 runs on the 125 MHz board reference and is independent of the machine
@@ -143,7 +144,7 @@ The clocks are listed below.
 Clock           Source                                  Grade 8 Grade 7 Network
 =============== ======================================= ======= ======= ==========
 machine_clk     pin, PLL reference and clock monitor    40      40      none
-event_clk       PLL_A CLKOS, zero phase                 40      40      global
+event_clk       PLL_R CLKOS, zero phase                 40      40      global
 algo_clk        PLL_A CLKOP                             120     100     global
 edge_clk[3:0]   PLL_L or PLL_R CLKOP through ECLKSYNCB  240     240     edge clock
 word_clk[3:0]   CLKDIVF ÷2                              120     120     global
@@ -164,10 +165,10 @@ detector frequency times CLKFB_DIV times the CLKOP divider.
 ====== ===== ======== ========= ========= ========= ========= ============= =============
 PLL    Grade CLKI_DIV CLKFB_DIV CLKOP_DIV CLKOS_DIV PFD MHz   VCO MHz       Outputs MHz
 ====== ===== ======== ========= ========= ========= ========= ============= =============
-PLL_A  8     1        3         4         12        40        480           120, 40
-PLL_A  7     2        5         6         15        20        600           100, 40
+PLL_A  8     1        3         4         none      40        480           120
+PLL_A  7     2        5         6         none      20        600           100
 PLL_L  both  1        6         2         none      40        480           240
-PLL_R  both  1        6         2         none      40        480           240
+PLL_R  both  1        6         2         12        40        480           240, 40
 ====== ===== ======== ========= ========= ========= ========= ============= =============
 
 ``clock_reset`` checks the settings at elaboration and stops with an error
@@ -184,7 +185,9 @@ lower-left corner. PLL_A and PLL_L take the pin over fabric routing, 4.2 ns
 and 5.1 ns in the proof run against 0.25 ns for PLL_R. A global buffer on
 the machine clock would avoid the fabric, but nextpnr leaves a user DCCA
 whose sinks include a PLL input unrouted, without an error, once its eight
-fabric-capable globals are taken. The fourth PLL is spare.
+fabric-capable globals are taken. The event clock therefore comes from
+PLL_R, so that its phase against the marker pin does not move with a fabric
+route from seed to seed. The fourth PLL is spare.
 
 3.4 Edge Clocks and Dividers
 ----------------------------
@@ -316,8 +319,10 @@ delays it by ``marker_delay`` cycles, 0 to 35, an event-domain register
 value clamped at 35. Each delayed marker increments the 8-bit tag, which
 leaves reset at 8'hFF, and flips ``marker_toggle``. ``marker_tag`` carries
 the tag of the latest marker and is stable for 36 machine cycles after the
-toggle. The marker is sampled by the event clock, whose phase against the
-pin is set by the fabric route to PLL_A and is not yet budgeted.
+toggle. The marker is taken by the input register of its own pad behind a
+DELAYF fixed at 120 taps, on the event clock from PLL_R. Both paths are
+dedicated, so the sampling point against the pins is the same on every
+seed. Its budget is given in section 13.
 
 8 Event Phase Counter
 =====================
@@ -327,9 +332,11 @@ reset. The counter shows phase 0 three clock cycles after the toggle reaches
 its input. A marker is on time when it falls on the counter's phase 0 or one
 cycle either side, and the counter is then left alone. Any other marker
 reloads the counter to phase 0, sets the tag from a copy of ``marker_tag``
-taken in the cycle before, and gives a one-cycle ``phase_error``. The tag steps with the counter at the wrap. A
-marker on or after phase 0 rewrites it, and an early marker leaves it to the
-step. The first marker after reset loads the counter without an error.
+taken in the cycle before, and gives a one-cycle ``phase_error``. The tag
+steps with the counter at the wrap. A marker on or after phase 0 rewrites
+it, and the tag of an early marker is taken at the wrap in place of the
+step, so that a tag restarted by an event reset is followed in every case.
+The first marker after reset loads the counter without an error.
 
 9 Module Ports
 ==============
@@ -441,8 +448,8 @@ Run                          Checks
 
 All 19 cases of the timed lane bench pass. The receiver moves its delay in a
 CENTRE frame of its own, at one tap per word cycle, so the worst move of 56
-taps ends 58 cycles after the scan decision. The I/O timing of the lanes and the
-marker has no budget yet. The RGMII budget is given in section 12.
+taps ends 58 cycles after the scan decision. The RGMII budget is given in
+section 12, and that of the lanes and the marker in section 13.
 
 12 RGMII Timing Budget
 ======================
@@ -586,3 +593,202 @@ the capture towards the end of the data window, so the upper bound of check
 0.885 ns on grade 7. The 32 taps take 0.800 ns off it, which leaves room on
 both sides for a tap between 20 and 30 ps and for the unpriced global
 network, whose delay adds to D_clock.
+
+13 Lane and Marker Timing Budget
+================================
+
+13.1 Input Lanes
+----------------
+
+Each input lane is sampled by its IDDRX2F on both edges of the bank's
+240 MHz edge clock. The edge clock is mesochronous with the sender and no
+clock travels with the data, so the DELAYF ahead of the IDDRX2F places the
+sampling point in the eye (specification section 4.5). The eye at the FPGA
+balls and the opening left at the IDDRX2F are derived below. The
+specification gives only the bit rate, so the sender and board figures are
+assumed.
+
+================================================ ======= ======= =================
+Item                                             Grade 8 Grade 7 Source
+                                                 ns      ns
+================================================ ======= ======= =================
+Bit period at 480 Mb/s                           2.083   2.083   specification
+Sender jitter, peak to peak                      −0.300  −0.300  upstream, assumed
+Skew within the pair, board and cable            −0.100  −0.100  board, assumed
+Intersymbol interference, board and cable        −0.200  −0.200  board, assumed
+Eye at the FPGA balls                            1.483   1.483
+Edge clock jitter, PLL and edge clock tree       −0.150  −0.150  assumed
+Edge clock duty-cycle error                      −0.100  −0.100  assumed
+IDDRX2F set-up and hold of D                     −0.382  −0.420  timing database
+Opening at the IDDRX2F                           0.851   0.813
+================================================ ======= ======= =================
+
+The receiver finds the opening with the tap scan of specification section
+4.5. The timing database has no DELAYF, so the 25 ps tap of the primitive
+models is assumed. The delay line figures are given below.
+
+================================================ ======================== =================
+Item                                             Value                    Source
+================================================ ======================== =================
+DELAYF tap                                       0.025 ns                 assumed
+DELAYF range, 127 taps                           3.175 ns, 1.52 bits
+Scan step, 8 taps                                0.200 ns                 specification
+Scan span, 16 settings                           3.000 ns, 1.44 bits      specification
+One bit period and the opening                   2.935 ns (grade 8),
+                                                 2.897 ns (grade 7)
+Good settings in one opening                     at least 4
+Centre setting inside the opening                at least 0.200 ns either
+                                                 side
+================================================ ======================== =================
+
+The scan span exceeds one bit period and the opening together, so every
+scan holds one whole opening whatever the phase of the data. With four good
+settings the centre setting lies at least one step inside the opening on
+each side, also when an even run takes its lower middle tap. The lane does
+not move its delay while aligned, so this step is the margin left for drift.
+
+Inside the FPGA the edge clock runs from the bank's edge clock gate
+(ECLKSYNCB) through the edge clock buffer and the bank's edge clock wires to
+every IDDRX2F. The data runs from the ball through the input buffer and the
+DELAYF. With D_clock the delay from the gate to the ECLK of a lane's
+IDDRX2F and D_data the delay from its ball to its D input at tap 0, the
+difference D_clock − D_data sets where the scan finds the opening. The scan
+absorbs it modulo one bit period, and its whole bits move the lane's frame
+offset. The receiver window of specification section 4.5 keeps two bits
+(4.167 ns) beyond the upstream skew, the word clock start-up and the marker
+crossing. These two bits must hold the scan span and the spread of the
+difference among the lanes of one bank, so the routed design must meet the
+condition below for the input lanes of every bank.
+
+   max(D_clock − D_data) − min(D_clock − D_data) ≤ 4.167 ns − 3.000 ns = 1.167 ns
+
+A delay common to every lane of a bank, such as the PLL reference route or
+the gate, moves the bank's word clock against the event clock. The marker
+crossing takes it up in its one word cycle of uncertainty.
+
+13.2 Output Lanes
+-----------------
+
+Each output lane is serialized by an ODDRX2F on its bank's edge clock and
+carries no clock. The specification gives the next layer's receiver no
+figure for lane-to-lane or clock skew, so the budget covers the FPGA share
+only and its bound is assumed. A receiver such as that of specification
+section 4.5 finds the phase of each lane with its own scan, so only whole
+bits of skew count against its window. The FPGA share is given below.
+
+================================================ ======================== =========================
+Item                                             Value                    Source
+================================================ ======================== =========================
+Frame start between word domains, divider        up to 6 bits, 12.500 ns  specification
+start-up and marker crossing
+Gate-to-ball spread over the eight lanes         up to 1 bit, 2.083 ns    assumed
+FPGA share                                       up to 7 bits, 14.583 ns
+Lane skew window of this image's receivers       25 ns                    architecture, assumed
+                                                                          upstream figure
+================================================ ======================== =========================
+
+Every transmitter starts its frame at the same word phase of its own
+domain, and the phase counters of the four domains differ by up to one word
+cycle of marker crossing and two bits of divider start-up. The gate-to-ball
+time runs from the bank's edge clock gate through the edge clock wires and
+the ODDRX2F to the ball. The phases of the four gates fall inside the frame
+start term.
+
+13.3 Event Marker
+-----------------
+
+The marker is sampled by a fabric flip-flop on the event clock (section 7),
+which is CLKOS of PLL_A at zero phase. PLL_A feeds back from CLKOP over a
+routed net, so its outputs lead the machine clock at the PLL input by the
+delay of that net. The specification gives no phase for the marker. It is
+assumed to change with the rising edge of the machine clock at the sender,
+which gives the window at the balls below.
+
+================================================ ================== =================
+Item                                             Value ns           Source
+================================================ ================== =================
+Machine clock period                             25.000             specification
+Marker change after the rising machine clock     1.000 to 4.000     upstream, assumed
+edge at the sender
+Marker pair against the machine clock pair       −0.500 to 0.500    board, assumed
+Marker stable at the balls, from a rising edge   4.500 to 25.500
+================================================ ================== =================
+
+With D_clock the delay from the machine_clk ball to the CLK of the marker
+flip-flop, D_data the delay from the event_marker ball to its M input, and
+t_SU and t_H its set-up and hold times, the sampling point S = D_clock −
+D_data must meet the condition below for some whole number k.
+
+   4.500 ns ≤ S − t_SU + k · 25 ns   and   S + t_H + k · 25 ns ≤ 25.500 ns
+
+D_clock is made of the input buffer and the fabric route to the PLL_A
+CLKI, less the feedback route from CLKOP to CLKFB, plus the CLKOS phase,
+the route to the DCCA and the global network to the flip-flop. The timing
+database has no PLL, so a static phase error of up to 0.250 ns either way
+is assumed.
+
+13.4 Checks on the Routed Design
+--------------------------------
+
+The budget rests on the routed terms checked below.
+
+===== ============================================================================
+Check Condition
+===== ============================================================================
+1     Every IDDRX2F with its DELAYF, and every ODDRX2F, is placed in the IOLOGIC
+      of its own pad in X2 mode. The DELAYF controls are driven from the fabric.
+2     The ECLK of each comes from the edge clock gate of its own bank, fed by the
+      PLL of its side, through the bank's edge clock buffer and edge clock wires
+      only. Its SCLK is the word clock divided from a gate of the same bank.
+3     The spread of D_clock − D_data over the input lanes of one bank is at most
+      1.167 ns (section 13.1).
+4     The spread of the gate-to-ball time over the eight output lanes is at most
+      2.083 ns (section 13.2).
+5     The marker sampling point meets the condition of section 13.3.
+===== ============================================================================
+
+``tools/io_check.py`` runs the five checks on the routed JSON and the report
+JSON of one run. It prints one row per check and lane, one for the marker,
+and then every term of the paths with its source. Its exit status is 1 if a
+check fails, or if a cell, net, route, report section or database figure
+that it needs is missing. It prices the routes with the chip database query
+and path walk of ``tools/rgmii_check.py`` (section 12.3). nextpnr's edge
+clock router ends at the BNK_ECLK wire of each I/O tile, which the bank's
+edge clock reaches without a pip, so that join is priced at 0. nextpnr
+times the IDDRX2F outputs, the DELAYF outputs and the event_marker pad net,
+and the tool fails unless its figures give their arrivals to within 1.5 ps.
+
+The figures of the checks are read or assumed as listed below.
+
+================================================ ============== ============== ==========================
+Figure                                           Grade 8 ns     Grade 7 ns     Source
+================================================ ============== ============== ==========================
+IOLOGIC placement, route of every net on a path  per run        per run        routed JSON
+Pips with a Trellis timing class                 per route      per route      chip database
+Pips without a timing class                      0.050 each     0.050 each     assumed, nextpnr default
+Edge clock and global network joins              0              0              assumed, nextpnr has none
+ECLKSYNCB, edge clock buffer and DCCA            0              0              assumed, nextpnr holds 0
+PLL_A CLKOS against CLKI, feedback subtracted    0 ± 0.250      0 ± 0.250      assumed
+Input buffer LVDS, PAD to PADDI                  0.437          0.465 to 0.467 timing database
+Output buffer LVDS, PADDO to PAD                 0.957 to 0.959 1.011 to 1.013 timing database
+IDDRX2F set-up and hold of D, rising ECLK        0.284, 0.098   0.365, 0.055   timing database
+IDDRX2F set-up and hold of D, falling ECLK       0.284, 0.098   0.365, 0.055   assumed equal to rising
+ODDRX2F, ECLK to IOLDO                           0.973 to 0.977 1.131 to 1.141 timing database
+Flip-flop set-up and hold of M                   0, 0.231       0, 0.269       timing database
+DELAYF tap                                       0.025          0.025          assumed
+================================================ ============== ============== ==========================
+
+Every path of checks 1 to 4 runs on dedicated wires whose pips have no
+timing class, so their routed figures are pip counts at the default delay.
+On the routed runs of both grades these are the same for every lane
+(D_clock 0.200 ns, D_data 0.587 ns on grade 8 and 0.615 to 0.617 ns on
+grade 7, gate to ball 2.230 to 2.236 ns and 2.442 to 2.454 ns), and checks
+1 to 4 are met. The real spread of the edge clock wires is not
+characterized. Check 5 fails on five of the six runs (four grade 8 seeds,
+two grade 7 seeds). The sampling point falls between −0.609 and 1.985 ns
+after the machine clock edge at the balls, inside the assumed change of the
+marker, and the hold side misses by 0.691 to 1.754 ns. It is set by the
+fabric route from the machine clock ball to PLL_A (3.7 to 4.7 ns) and that
+from the marker ball to its flip-flop (2.8 to 5.3 ns), both of which change
+from seed to seed. The one seed that meets it has the longest marker route
+and 0.659 ns of margin.

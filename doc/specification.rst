@@ -549,13 +549,17 @@ phases are fixed after lock but unknown.
 Clock          Source                                 Grade 8   Grade 7
 ============== ====================================== ========= =========
 machine        LVDS input pair, PLL reference         40 MHz    40 MHz
-event          PLL_A, machine phase                   40 MHz    40 MHz
+event          PLL_R, machine phase                   40 MHz    40 MHz
 edge (×4)      PLL_L or PLL_R through ECLKSYNCB        240 MHz   240 MHz
 word (×4)      CLKDIVF ÷2 of the bank's edge clock     120 MHz   120 MHz
 algorithm      PLL_A                                  120 MHz   100 MHz
 Ethernet rx    RGMII RXC                              125 MHz   125 MHz
 control        board 125 MHz reference                125 MHz   125 MHz
 ============== ====================================== ========= =========
+
+The event clock comes from PLL_R, the one PLL on the machine clock pin's
+dedicated path, so that the marker is sampled at the same point against the
+machine clock on every placement (pins and clocks document, section 13).
 
 7.2 Event Marker and Phase Counters
 -----------------------------------

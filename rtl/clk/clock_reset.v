@@ -54,26 +54,25 @@ module clock_reset (
     localparam ALGO_REF_DIV  = 2;
     localparam ALGO_FB_DIV   = 5;
     localparam ALGO_OP_DIV   = 6;
-    localparam ALGO_OS_DIV   = 15;
 `else
     localparam ALGO_TARGET   = 120;
     localparam ALGO_REF_DIV  = 1;
     localparam ALGO_FB_DIV   = 3;
     localparam ALGO_OP_DIV   = 4;
-    localparam ALGO_OS_DIV   = 12;
 `endif
 
     localparam EDGE_REF_DIV  = 1;
     localparam EDGE_FB_DIV   = 6;
     localparam EDGE_OP_DIV   = 2;
+    localparam EDGE_OS_DIV   = 12;
 
     localparam ALGO_PFD_MHZ  = MACHINE_MHZ / ALGO_REF_DIV;
     localparam ALGO_VCO_MHZ  = ALGO_PFD_MHZ * ALGO_FB_DIV * ALGO_OP_DIV;
     localparam ALGO_MHZ      = ALGO_VCO_MHZ / ALGO_OP_DIV;
-    localparam EVENT_MHZ     = ALGO_VCO_MHZ / ALGO_OS_DIV;
     localparam EDGE_PFD_MHZ  = MACHINE_MHZ / EDGE_REF_DIV;
     localparam EDGE_VCO_MHZ  = EDGE_PFD_MHZ * EDGE_FB_DIV * EDGE_OP_DIV;
     localparam EDGE_MHZ      = EDGE_VCO_MHZ / EDGE_OP_DIV;
+    localparam EVENT_MHZ     = EDGE_VCO_MHZ / EDGE_OS_DIV;
 
     // ---------------------------------------------------------------- legality
     // VCO 400 to 800 MHz, phase detector 3.125 to 400 MHz, exact clocks
@@ -85,8 +84,8 @@ module clock_reset (
             ALGO_PFD_MHZ > 400 || EDGE_PFD_MHZ > 400) begin : detector_range
             $error("clock_reset: phase detector outside 3.125 to 400 MHz");
         end
-        if (ALGO_PFD_MHZ * ALGO_REF_DIV != MACHINE_MHZ ||
-            ALGO_VCO_MHZ % ALGO_OS_DIV != 0 || EVENT_MHZ != MACHINE_MHZ) begin : event_rate
+        if (EDGE_PFD_MHZ * EDGE_REF_DIV != MACHINE_MHZ ||
+            EDGE_VCO_MHZ % EDGE_OS_DIV != 0 || EVENT_MHZ != MACHINE_MHZ) begin : event_rate
             $error("clock_reset: event clock is not the machine clock");
         end
         if (EDGE_MHZ != 240 || ALGO_MHZ != ALGO_TARGET) begin : output_rate
@@ -103,11 +102,15 @@ module clock_reset (
     // Only PLL_R sits on the pin's dedicated path. PLL_A and PLL_L take the
     // pin over fabric routing. A global buffer would be cleaner, but nextpnr
     // leaves a user DCCA that drives PLL inputs unrouted once its eight
-    // fabric globals are taken, without an error.
+    // fabric globals are taken, without an error. The event clock therefore
+    // comes from PLL_R, so that its phase against the marker pin does not
+    // depend on a fabric route that changes from seed to seed.
     wire pll_rst;
     wire algo_pll_clk;
-    wire event_pll_clk;
     wire [1:0] side_edge_clk;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [1:0] side_event_clk;   // PLL_L has no event output
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [2:0] lock;
 
     (* FREQUENCY_PIN_CLKI = "40", ICP_CURRENT = "12", LPF_RESISTOR = "8",
@@ -116,13 +119,9 @@ module clock_reset (
         .CLKI_DIV         (ALGO_REF_DIV),
         .CLKFB_DIV        (ALGO_FB_DIV),
         .CLKOP_DIV        (ALGO_OP_DIV),
-        .CLKOS_DIV        (ALGO_OS_DIV),
         .CLKOP_ENABLE     ("ENABLED"),
-        .CLKOS_ENABLE     ("ENABLED"),
         .CLKOP_CPHASE     (ALGO_OP_DIV - 1),
-        .CLKOS_CPHASE     (ALGO_OS_DIV - 1),
         .CLKOP_FPHASE     (0),
-        .CLKOS_FPHASE     (0),
         .FEEDBK_PATH      ("CLKOP")
     ) pll_a (
         .CLKI         (machine_clk),
@@ -140,7 +139,7 @@ module clock_reset (
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .CLKOP        (algo_pll_clk),
-        .CLKOS        (event_pll_clk),
+        .CLKOS        (),
         .CLKOS2       (),
         .CLKOS3       (),
         .LOCK         (lock[0]),
@@ -149,7 +148,7 @@ module clock_reset (
         .CLKINTFB     ()
     );
 
-    // PLL_L drives the left banks, PLL_R the right banks
+    // PLL_L drives the left banks, PLL_R the right banks and the event clock
     genvar side;
     generate
         for (side = 0; side < 2; side = side + 1) begin : edge_pll
@@ -159,9 +158,13 @@ module clock_reset (
                 .CLKI_DIV         (EDGE_REF_DIV),
                 .CLKFB_DIV        (EDGE_FB_DIV),
                 .CLKOP_DIV        (EDGE_OP_DIV),
+                .CLKOS_DIV        (EDGE_OS_DIV),
                 .CLKOP_ENABLE     ("ENABLED"),
+                .CLKOS_ENABLE     ((side == 1) ? "ENABLED" : "DISABLED"),
                 .CLKOP_CPHASE     (EDGE_OP_DIV - 1),
+                .CLKOS_CPHASE     (EDGE_OS_DIV - 1),
                 .CLKOP_FPHASE     (0),
+                .CLKOS_FPHASE     (0),
                 .FEEDBK_PATH      ("CLKOP")
             ) pll (
                 .CLKI         (machine_clk),
@@ -179,7 +182,7 @@ module clock_reset (
                 .ENCLKOS2     (1'b0),
                 .ENCLKOS3     (1'b0),
                 .CLKOP        (side_edge_clk[side]),
-                .CLKOS        (),
+                .CLKOS        (side_event_clk[side]),
                 .CLKOS2       (),
                 .CLKOS3       (),
                 .LOCK         (lock[side + 1]),
@@ -193,7 +196,7 @@ module clock_reset (
     /* verilator lint_on PINCONNECTEMPTY */
 
     assign algo_clk  = algo_pll_clk;
-    assign event_clk = event_pll_clk;
+    assign event_clk = side_event_clk[1];
 
     // ========================================================================
     // Edge and word clocks
@@ -459,6 +462,30 @@ module clock_reset (
         delay_event <= (marker_delay > 6'd35) ? 6'd35 : marker_delay;
 
     // ---------------------------------------------------------------- capture and delay
+    // The marker is taken by the input register of its own pad behind a
+    // fixed DELAYF, so that its sampling point against the pin is set by
+    // the pad and the event clock's dedicated path, not by a fabric route.
+    // The delay keeps the sampling point ahead of the marker's next change
+    // (pins and clocks document, marker timing budget).
+    localparam integer MARKER_TAPS = 120;
+
+    wire marker_delayed;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    DELAYF #(
+        .DEL_MODE  ("USER_DEFINED"),
+        .DEL_VALUE (MARKER_TAPS)
+    ) marker_delay_line (
+        .A         (event_marker),
+        .LOADN     (1'b1),
+        .MOVE      (1'b0),
+        .DIRECTION (1'b0),
+        .Z         (marker_delayed),
+        .CFLAG     ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    (* syn_useioff *)
     reg       marker_pin;
     reg       marker_pending;
     reg [5:0] marker_wait;
@@ -474,7 +501,7 @@ module clock_reset (
     end
 
     always @(posedge event_clk)
-        marker_pin <= event_marker;
+        marker_pin <= marker_delayed;
 
     // Markers are 36 cycles apart and the delay is at most 35, so one
     // countdown is enough.

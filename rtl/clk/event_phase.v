@@ -63,8 +63,16 @@ module event_phase #(
 
     // A marker means phase 0 in the next cycle. One cycle either way is
     // accepted without touching the counter. The tag steps with the
-    // counter. An accepted marker on or after phase 0 also rewrites it, and
-    // an early one leaves it to the step.
+    // counter. An accepted marker on or after phase 0 also rewrites it. An
+    // early one is kept for a cycle and its tag taken at the step, because
+    // after an event reset the marker's tag is not the step's.
+    reg early;
+
+    initial early = 1'b0;
+
+    always @(posedge clk)
+        early <= marker & at_before;
+
     always @(posedge clk) begin
         phase_error <= 1'b0;
 
@@ -90,7 +98,7 @@ module event_phase #(
             if (marker && !at_before)
                 tag <= tag_in;
             else if (at_last)
-                tag <= tag + 8'd1;
+                tag <= early ? tag_in : tag + 8'd1;
         end
     end
 

@@ -10,7 +10,7 @@ mkdir -p "$out"
 cd "$root"
 
 clock_sources="rtl/clk/reset_sync.v rtl/clk/clock_monitor.v rtl/clk/clock_reset.v rtl/clk/event_phase.v
-               sim/prims/EHXPLLL.v sim/prims/ECLKSYNCB.v sim/prims/CLKDIVF.v"
+               sim/prims/EHXPLLL.v sim/prims/ECLKSYNCB.v sim/prims/CLKDIVF.v sim/prims/DELAYF.v"
 status=0
 
 run() {

@@ -134,6 +134,14 @@ module tb_event_phase;
         if (phase != 0) fail("far marker did not reload");
         if (!phase_error) fail("far marker not flagged");
 
+        // ------------------------------------------------------------ early marker after a tag restart
+        cycles(PERIOD - 4);
+        send_marker(8'h00);
+        cycles(3);
+        if (phase != PERIOD - 1) fail("early restart marker moved the counter");
+        cycles(1);
+        if (phase != 0 || tag != 8'h00) fail("tag after the early restart marker");
+
         // ------------------------------------------------------------ reset mid-event
         cycles(30);
         rst = 1'b1;
