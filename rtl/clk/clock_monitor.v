@@ -45,20 +45,27 @@ module clock_monitor (
         loss       = 1'b0;
     end
 
-    always @(posedge control_clk) begin
-        loss <= 1'b0;
+    // The loss pulse is formed beside the counter and passed on through a
+    // second flop, because its users sit elsewhere on the die. It is one
+    // cycle later than the drop of machine_ok.
+    reg lost;
 
+    initial lost = 1'b0;
+
+    always @(posedge control_clk) begin
+        lost <= quiet == QUIET_CYCLES && machine_ok;
+        loss <= lost;
+    end
+
+    always @(posedge control_clk) begin
         if (toggled)
             quiet <= 7'd0;
         else if (quiet != QUIET_CYCLES)
             quiet <= quiet + 7'd1;
 
         if (quiet == QUIET_CYCLES) begin
-            run <= 8'd0;
-            if (machine_ok) begin
-                machine_ok <= 1'b0;
-                loss       <= 1'b1;
-            end
+            run        <= 8'd0;
+            machine_ok <= 1'b0;
         end else if (toggled && run != RETURN_TOGGLES) begin
             run <= run + 8'd1;
             if (run == RETURN_TOGGLES - 8'd1)

@@ -322,13 +322,36 @@ module clock_reset (
         running  = 1'b0;
     end
 
+    // The timer compares and the abort condition are registered, so each
+    // step lasts one cycle more than its count and an abort comes one cycle
+    // later. A compare is cleared with the timer, so that it never carries
+    // the last step's value into the next.
+    reg reset_done;
+    reg step_done;
+    reg locked;
+    reg abort;
+
+    initial begin
+        reset_done = 1'b0;
+        step_done  = 1'b0;
+        locked     = 1'b0;
+        abort      = 1'b1;
+    end
+
     always @(posedge control_clk) begin
+        reset_done <= timer >= PLL_RESET_CYCLES;
+        step_done  <= timer >= STEP_CYCLES;
+        locked     <= lock_sync == 3'b111;
+        abort      <= !machine_clock_ok || (state != STATE_RESET && state != STATE_LOCK && lock_sync != 3'b111);
+
         if (timer != 9'h1FF)
             timer <= timer + 9'd1;
 
-        if (!machine_clock_ok || (state != STATE_RESET && state != STATE_LOCK && lock_sync != 3'b111)) begin
+        if (abort) begin
             state       <= STATE_RESET;
             timer       <= 9'd0;
+            reset_done  <= 1'b0;
+            step_done   <= 1'b0;
             pll_hold    <= 1'b1;
             edge_stop   <= 1'b1;
             gearing_rst <= 1'b1;
@@ -336,37 +359,43 @@ module clock_reset (
         end else begin
             case (state)
                 STATE_RESET:
-                    if (timer >= PLL_RESET_CYCLES) begin
-                        state    <= STATE_LOCK;
-                        timer    <= 9'd0;
-                        pll_hold <= 1'b0;
+                    if (reset_done) begin
+                        state      <= STATE_LOCK;
+                        timer      <= 9'd0;
+                        reset_done <= 1'b0;
+                        step_done  <= 1'b0;
+                        pll_hold   <= 1'b0;
                     end
 
                 STATE_LOCK:
-                    if (timer >= STEP_CYCLES && lock_sync == 3'b111) begin
-                        state <= STATE_STOP;
-                        timer <= 9'd0;
+                    if (step_done && locked) begin
+                        state     <= STATE_STOP;
+                        timer     <= 9'd0;
+                        step_done <= 1'b0;
                     end
 
                 STATE_STOP:
-                    if (timer >= STEP_CYCLES) begin
+                    if (step_done) begin
                         state       <= STATE_RELEASE;
                         timer       <= 9'd0;
+                        step_done   <= 1'b0;
                         gearing_rst <= 1'b0;
                     end
 
                 STATE_RELEASE:
-                    if (timer >= STEP_CYCLES) begin
+                    if (step_done) begin
                         state     <= STATE_START;
                         timer     <= 9'd0;
+                        step_done <= 1'b0;
                         edge_stop <= 1'b0;
                     end
 
                 STATE_START:
-                    if (timer >= STEP_CYCLES) begin
-                        state   <= STATE_RUN;
-                        timer   <= 9'd0;
-                        running <= 1'b1;
+                    if (step_done) begin
+                        state     <= STATE_RUN;
+                        timer     <= 9'd0;
+                        step_done <= 1'b0;
+                        running   <= 1'b1;
                     end
 
                 default:

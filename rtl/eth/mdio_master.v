@@ -26,23 +26,25 @@ module mdio_master (
     localparam [5:0] TURNAROUND_BIT = 6'd46;
     localparam [5:0] READ_DATA_BIT  = 6'd48;
 
-    // From the period end with this bit count on, the next bit comes from
-    // the frame register. Bits 0 to 31 are the preamble.
-    localparam [5:0] FRAME_FROM     = 6'd31;
+    // start bits follow the preamble of bits 0 to 31
+    localparam [5:0] START_BIT      = 6'd32;
 
     reg  [5:0]  cycle;
     reg  [5:0]  bit_count;
 
-    // The frame register holds the 32 bits after the preamble. The preamble
-    // is sent from the bit count, so that no load of the register is a
-    // constant, which synthesis would turn into a set on its reset line.
-    reg  [31:0] frame;
+    // The frame register holds only the command's 28 variable bits and
+    // rotates them. The preamble, start and turnaround bits come from the
+    // bit position, so that no flop of the register loads a constant,
+    // which synthesis would turn into a set or reset on a shared line.
+    reg  [27:0] frame;
     reg         reading;
     reg         drive;
     reg         mdio_out;
     reg  [1:0]  mdio_sync;
 
     assign mdio = drive ? mdio_out : 1'bz;
+
+    wire [5:0] next_bit = bit_count + 6'd1;
 
     // period_end marks the last cycle of an mdc period. It is set a cycle
     // ahead, so the frame shift and its loads start from a flop.
@@ -68,8 +70,7 @@ module mdio_master (
                 cycle     <= 6'd0;
                 bit_count <= 6'd0;
                 reading   <= mdio_command[31:30] == 2'b10;
-                frame     <= {2'b01, mdio_command[31:30], mdio_command[25:16],
-                              2'b10, mdio_command[15:0]};
+                frame     <= {mdio_command[31:30], mdio_command[25:16], mdio_command[15:0]};
                 drive     <= 1'b1;
                 mdio_out  <= 1'b1;
                 if (mdio_command[31:30] == 2'b10)
@@ -88,11 +89,13 @@ module mdio_master (
             if (period_end) begin
                 mdc       <= 1'b0;
                 bit_count <= bit_count + 6'd1;
-                if (bit_count >= FRAME_FROM) begin
-                    frame    <= {frame[30:0], 1'b1};
-                    mdio_out <= frame[31];
-                end else begin
+                if (next_bit < START_BIT || next_bit == START_BIT + 6'd1 || next_bit == TURNAROUND_BIT)
                     mdio_out <= 1'b1;
+                else if (next_bit == START_BIT || next_bit == TURNAROUND_BIT + 6'd1)
+                    mdio_out <= 1'b0;
+                else begin
+                    mdio_out <= frame[27];
+                    frame    <= {frame[26:0], frame[27]};
                 end
                 drive     <= !(reading && bit_count + 6'd1 >= TURNAROUND_BIT);
                 if (bit_count == 6'd63) begin

@@ -513,37 +513,42 @@ module regionizer (
   // Trailers and event results
   // ==========================================================================
 
-  // The lanes sit on both die edges. In the check cycle every edge ANDs
-  // its own lanes and every lane judges itself, each into a flop beside
-  // them, so that only flops cross the die to the apply cycle before
-  // region 0. The per-edge AND must not mix lanes of both edges in one
-  // LUT, which the placer would put on one edge and cross the die twice.
-  // lanes of the left banks, word domains 0 and 1
-  function [23:0] left_table;
-    input integer unused;
+  // The lanes sit in four banks on both die edges. In the check cycle every
+  // bank ANDs its own lanes and every lane judges itself, each into a flop
+  // beside them, so that only flops cross the die to the apply cycle before
+  // region 0. The per-bank AND must not mix lanes of two banks in one LUT,
+  // which the placer would put between them, half an edge or a die away.
+  // lanes of each word domain, which is one bank
+  function [23:0] bank_table;
+    input [1:0] domain;
     integer index;
     reg [47:0] domains;
     begin
       domains = `PF_RX_DOMAINS;
       for (index = 0; index < 24; index = index + 1)
-        left_table[index] = !domains[2 * index + 1];
+        bank_table[index] = domains[2 * index +: 2] == domain;
     end
   endfunction
 
-  localparam [23:0] LEFT_LANES = left_table(0);
+  localparam [23:0] BANK0_LANES = bank_table(2'd0);
+  localparam [23:0] BANK1_LANES = bank_table(2'd1);
+  localparam [23:0] BANK2_LANES = bank_table(2'd2);
+  localparam [23:0] BANK3_LANES = bank_table(2'd3);
+  localparam [23:0] LEFT_LANES  = BANK0_LANES | BANK1_LANES;
 
-  reg        left_valid;
-  reg        right_valid;
+  reg [3:0]  bank_valid;
   reg [23:0] lane_ok_next;
 
   (* keep *)
   always @(posedge clk) begin
-    left_valid   <= &(trailer_valid | ~LEFT_LANES);
-    right_valid  <= &(trailer_valid | LEFT_LANES);
-    lane_ok_next <= trailer_ok & ~lane_missed;
+    bank_valid[0] <= &(trailer_valid | ~BANK0_LANES);
+    bank_valid[1] <= &(trailer_valid | ~BANK1_LANES);
+    bank_valid[2] <= &(trailer_valid | ~BANK2_LANES);
+    bank_valid[3] <= &(trailer_valid | ~BANK3_LANES);
+    lane_ok_next  <= trailer_ok & ~lane_missed;
   end
 
-  wire event_valid_next = collect_valid && !phase_break && left_valid && right_valid;
+  wire event_valid_next = collect_valid && !phase_break && &bank_valid;
 
   reg        emit_open;
   reg        emit_valid;
