@@ -177,10 +177,10 @@ pops slot k at a fixed due phase: 32 + 16k on grade 8 and 27, 40, 54, 67, 80,
 94 on grade 7, and the trailers at 116 (grade 8) or 98 (grade 7), three
 cycles before region 0. Each lane's FIFO head is registered before any logic,
 and lf_rd is that lane's pop flop gated by lf_avail, because the FIFOs sit
-beside their lanes on the die edges. The trailer check is split by die side
+beside their lanes on the die edges. The trailer check is split by bank
 using the word-domain table of section 3, so it follows any change of the pin
-plan. In the check cycle each side registers the AND of its lanes' trailer
-valid bits and each lane registers its own status beside it. The registered
+plan. In the check cycle each bank registers the AND of its six lanes'
+trailer valid bits and each lane registers its own status beside it. The registered
 results meet in the cycle before region 0, so no path crosses the die from
 the FIFO heads in one cycle. Every lane also keeps its own copies of the
 schedule flags, decoded one cycle ahead and loaded without logic or reset,

@@ -268,24 +268,27 @@ unlock. Its steps are listed below.
 ===== ========================================================== ================
 Step  Action                                                     Leaves after
 ===== ========================================================== ================
-1     PLLs in reset, edge clocks stopped, dividers and gearboxes at least 256
-      in reset, every domain held                                cycles and the
-                                                                 machine clock
-                                                                 present
+1     PLLs in reset, edge clocks stopped, dividers and gearboxes 257 cycles and
+      in reset, every domain held                                the machine
+                                                                 clock present
 2     PLL reset released                                         all three LOCK
-                                                                 and 16 cycles
-3     edge clocks still stopped                                  16 cycles
-4     dividers and gearboxes released while the edge clocks are  16 cycles
+                                                                 and 17 cycles
+3     edge clocks still stopped                                  17 cycles
+4     dividers and gearboxes released while the edge clocks are  17 cycles
       stopped
-5     edge clocks started                                        16 cycles
+5     edge clocks started                                        17 cycles
 6     domain holds released, start-up done                       next loss
 ===== ========================================================== ================
+
+The sequencer takes its timer compares, the lock and the abort condition
+through flops, so every step lasts one cycle beyond its count of 256 or 16,
+and a loss or an unlock returns it to step 1 one cycle after it is seen.
 
 The gearboxes leave reset together with the dividers and before the edge
 clocks start, so that every gearbox of a bank starts on the divider's first
 edge. The domain logic leaves reset only after the word clocks run. In the
-simulation, start-up finishes 6.5 µs after configuration on grade 8 and
-7.3 µs on grade 7, with the model's lock time of 32 phase-detector cycles.
+simulation, start-up finishes 6.56 µs after configuration on grade 8 and
+7.36 µs on grade 7 (four-state run), with the model's lock time of 32 phase-detector cycles.
 
 6 Clock Monitor and Clock Loss
 ==============================
@@ -300,7 +303,8 @@ Item                             Value
 loss                             64 control cycles (512 ns) without a toggle
 return                           128 toggles without a gap (3.2 µs)
 PLL reset after a loss           at least 256 control cycles (2 µs)
-loss report                      ``clock_loss``, one control-cycle pulse
+loss report                      ``clock_loss``, one control-cycle pulse, one
+                                 cycle after machine_ok falls
 ================================ ==============================================
 
 On a loss every PLL is reset and every machine-derived domain is held, and
