@@ -278,6 +278,8 @@ module lane_rx (
     reg        state_centre;
     reg        state_lock;
     reg        state_aligned;
+    reg  [7:0] header_tag;
+    reg  [7:0] header_status;
 
     wire judge = frame_end;
     reg  crc_good;
@@ -481,6 +483,13 @@ module lane_rx (
     wire new_best  = state_scan & frame_good & run_beats_best;
     wire new_lock  = frame_good & (state_scan | state_lock);
 
+    // The register bank reads the last header a cycle late, so that the
+    // header flops and their enable stay beside the receiver.
+    always @(posedge clk) begin
+        last_tag    <= header_tag;
+        last_status <= header_status;
+    end
+
     always @(posedge clk) begin
         cnt_crc_error  <= ~rst_local & judge & frame_used & frame_sync & ~crc_good;
         cnt_bad_frame  <= ~rst_local & judge & frame_used & ~frame_good;
@@ -500,8 +509,8 @@ module lane_rx (
             best_length   <= 5'd0;
             best_end      <= 4'd0;
             centre        <= 4'd0;
-            last_tag      <= 8'h00;
-            last_status   <= 8'h00;
+            header_tag    <= 8'h00;
+            header_status <= 8'h00;
         end else if (judge) begin
             // the CENTRE frame falls in the move, so it is not judged
             state_scan    <= to_scan | (state_scan & ~scan_last);
@@ -526,8 +535,8 @@ module lane_rx (
             end
 
             if (frame_good && !state_centre) begin
-                last_tag    <= lane_header[15:8];
-                last_status <= lane_header[7:0];
+                header_tag    <= lane_header[15:8];
+                header_status <= lane_header[7:0];
             end
         end else if (centre_pending) begin
             run_length  <= 5'd0;

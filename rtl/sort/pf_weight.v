@@ -136,6 +136,8 @@ module pf_weight #(
     reg [7:0]  index_x_a, index_x_b;
     reg [34:0] index_rest_a, index_rest_b;
 
+    initial index_first = 1'b0;
+
     wire [3:0] next_number = pe_done ? 4'd0 : index_number + 4'd1;
 
     always @(posedge clk)
@@ -165,10 +167,19 @@ module pf_weight #(
         end
     end
 
-    wire [7:0]  read_x_a    = index_first ? first_index_x_a : index_x_a;
-    wire [7:0]  read_x_b    = index_first ? first_index_x_b : index_x_b;
-    wire [34:0] read_from_a = index_first ? first_index_rest_a : index_rest_a;
-    wire [34:0] read_from_b = index_first ? first_index_rest_b : index_rest_b;
+    // The table addresses and the record path each take their own flop of
+    // index_first, because the table's block RAMs and the record flops lie
+    // apart.
+    wire index_first_address;
+    wire index_first_record;
+
+    flag_copy first_address_copy (.clk(clk), .next(pe_done), .flag(index_first), .copy(index_first_address));
+    flag_copy first_record_copy  (.clk(clk), .next(pe_done), .flag(index_first), .copy(index_first_record));
+
+    wire [7:0]  read_x_a    = index_first_address ? first_index_x_a : index_x_a;
+    wire [7:0]  read_x_b    = index_first_address ? first_index_x_b : index_x_b;
+    wire [34:0] read_from_a = index_first_record ? first_index_rest_a : index_rest_a;
+    wire [34:0] read_from_b = index_first_record ? first_index_rest_b : index_rest_b;
 
     // ------------------------------------------------------------ stage 2: table read
     // Every lookup uses the bank that its region's event took at region 0.

@@ -119,6 +119,7 @@ module pfcorr_top #(
     wire [4*9-1:0] word_phase;
     wire [3:0]     word_phase_valid;
     wire [3:0]     word_valid_next;
+    wire [3:0]     word_valid_status;
     wire [4*8-1:0] word_tag;
     wire [3:0]     word_phase_error;
 
@@ -148,6 +149,10 @@ module pfcorr_top #(
                 tag_late <= tag_count;
 
             assign word_tag[8*w +: 8] = tag_late;
+
+            // the register bank's status read has its own flop of the flag
+            flag_copy status_valid_copy (.clk(word_clk[w]), .next(word_valid_next[w]),
+                                         .flag(word_phase_valid[w]), .copy(word_valid_status[w]));
         end
     endgenerate
 
@@ -751,7 +756,7 @@ module pfcorr_top #(
         .wt_active             (wt_active),
         .clk_word              (word_clk),
         .rst_word              (word_rst),
-        .word_phase_valid      (word_phase_valid),
+        .word_phase_valid      (word_valid_status),
         .word_phase_error      (word_phase_error),
         .rx_reset              (lane_rst),
         .rx_state              (rx_state),

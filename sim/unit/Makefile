@@ -38,11 +38,11 @@ ifeq ($(TRACE),1)
 endif
 
 # The engine names a signal "cross", a SystemVerilog keyword, and the
-# regionizer checks with $error, so each bench parses its RTL in the
-# language that accepts it.
+# regionizer and the weighting unit's flag copies check with $error, so
+# each bench parses its RTL in the language that accepts it.
 LANGUAGE_regionizer  := +1800-2017ext+v
 LANGUAGE_pf_engine   := +1364-2005ext+v
-LANGUAGE_weight_sort := +1364-2005ext+v
+LANGUAGE_weight_sort := +1800-2017ext+v
 
 # Lint runs as its own step, so a warning in the RTL stops the run while
 # LINT_FATAL=0 still lets the bench run on it.
@@ -59,7 +59,7 @@ TABLE     := -GWEIGHT_FILE='"$(ROOT)/tables/weights_default.hex"'
 
 REGIONIZER_RTL  := $(wildcard $(ROOT)/rtl/region/*.v)
 PF_ENGINE_RTL   := $(wildcard $(ROOT)/rtl/pf/*.v)
-WEIGHT_SORT_RTL := $(wildcard $(ROOT)/rtl/sort/*.v)
+WEIGHT_SORT_RTL := $(wildcard $(ROOT)/rtl/sort/*.v) $(ROOT)/rtl/common/flag_copy.v
 
 REGIONIZER_BIN  := $(BUILD)/regionizer$(SUFFIX)/tb_regionizer
 PF_ENGINE_BIN   := $(BUILD)/pf_engine$(SUFFIX)/tb_pf_engine
