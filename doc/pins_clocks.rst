@@ -325,8 +325,9 @@ leaves reset at 8'hFF, and flips ``marker_toggle``. ``marker_tag`` carries
 the tag of the latest marker and is stable for 36 machine cycles after the
 toggle. The marker is taken by the input register of its own pad behind a
 DELAYF fixed at 120 taps, on the event clock from PLL_R. Both paths are
-dedicated, so the sampling point against the pins is the same on every
-seed. Its budget is given in section 13.
+dedicated but for PLL_R's short feedback net, which routes the same on every
+seed, so the sampling point against the pins does not move. Its budget is
+given in section 13.
 
 8 Event Phase Counter
 =====================
@@ -701,12 +702,17 @@ start term.
 13.3 Event Marker
 -----------------
 
-The marker is sampled by a fabric flip-flop on the event clock (section 7),
-which is CLKOS of PLL_A at zero phase. PLL_A feeds back from CLKOP over a
-routed net, so its outputs lead the machine clock at the PLL input by the
-delay of that net. The specification gives no phase for the marker. It is
-assumed to change with the rising edge of the machine clock at the sender,
-which gives the window at the balls below.
+The marker is taken on the rising event clock by the input register of its
+own pad (IOLOGIC in IREG mode), behind a DELAYF fixed at 120 taps. The event
+clock is CLKOS of PLL_R at zero phase. PLL_R takes the machine clock from
+its pin over the dedicated path and feeds back from CLKOP over a routed net,
+so its outputs lead the machine clock at the PLL input by the delay of that
+net. This short feedback net is the only fabric route on the clock and data
+paths of the marker.
+
+The specification gives no phase for the marker. It is assumed to change
+with the rising edge of the machine clock at the sender, which gives the
+window at the balls below.
 
 ================================================ ================== =================
 Item                                             Value ns           Source
@@ -719,17 +725,57 @@ Marker stable at the balls, from a rising edge   4.500 to 25.500
 ================================================ ================== =================
 
 With D_clock the delay from the machine_clk ball to the CLK of the marker
-flip-flop, D_data the delay from the event_marker ball to its M input, and
-t_SU and t_H its set-up and hold times, the sampling point S = D_clock −
-D_data must meet the condition below for some whole number k.
+register, D_data the delay from the event_marker ball to its D input, and
+t_SU and t_H its set-up and hold times, the register samples the balls at
+S = D_clock − D_data after the rising machine clock edge. S must meet the
+condition below for some whole number k.
 
    4.500 ns ≤ S − t_SU + k · 25 ns   and   S + t_H + k · 25 ns ≤ 25.500 ns
 
-D_clock is made of the input buffer and the fabric route to the PLL_A
-CLKI, less the feedback route from CLKOP to CLKFB, plus the CLKOS phase,
-the route to the DCCA and the global network to the flip-flop. The timing
-database has no PLL, so a static phase error of up to 0.250 ns either way
-is assumed.
+The terms of S on the routed runs of section 13.4 are listed below. They
+are the same on every run of a grade.
+
+================================================ ================ ================ ========================
+Term                                             Grade 8 ns       Grade 7 ns       Source
+================================================ ================ ================ ========================
+machine_clk input buffer LVDS, PAD to PADDI      0.437            0.465 to 0.467   timing database
+Pad to PLL_R CLKI, 5 dedicated pips              0.250            0.250            assumed, nextpnr default
+PLL_R feedback net, fabric pips, subtracted      −0.401 to −0.327 −0.473 to −0.369 routed
+PLL_R feedback net, 5 dedicated pips, subtracted −0.250           −0.250           assumed, nextpnr default
+CLKOS against CLKOP at zero phase                0                0                PLL parameters
+PLL static phase error                           −0.250 to 0.250  −0.250 to 0.250  assumed
+CLKOS to the DCCA, 3 dedicated pips              0.150            0.150            assumed, nextpnr default
+DCCA and global network to the register CLK      0.300            0.300            assumed, nextpnr default
+D_clock                                          0.236 to 0.810   0.192 to 0.798
+event_marker input buffer LVDS, PAD to PADDI     0.437            0.465 to 0.467   timing database
+Pad to the register through the DELAYF, 3 pips   0.150            0.150            assumed, nextpnr default
+DELAYF, 120 taps                                 3.000            3.000            assumed, 25 ps a tap
+D_data                                           3.587            3.615 to 3.617
+Sampling point S                                 −3.351 to −2.777 −3.425 to −2.817
+IOLOGIC IREG set-up and hold of D                0.317, 0.258     0.378, 0.285     timing database
+Marker stable as needed, from a rising edge      21.332 to 22.481 21.197 to 22.468
+Margin to the assumed window, set-up and hold    16.832, 3.019    16.697, 3.032
+================================================ ================ ================ ========================
+
+The image therefore samples the marker about 3 ns before each rising edge
+of machine_clk at the balls, and takes the value launched by the edge
+before. This sets the input requirement of the marker, which the upstream
+and the board must meet together. Over both grades, rounded outwards to
+0.1 ns, event_marker must be stable at the balls from 3.9 ns to 2.5 ns
+before every rising edge of machine_clk at the balls (set-up 3.9 ns, hold
+−2.5 ns). It may change anywhere in the other 23.6 ns of the period.
+
+The assumed upstream and board figures meet the requirement with 3.0 ns to
+spare on the hold side, and the DELAYF provides that margin. At 0 taps the
+sampling point would lie within 0.4 ns of the edge and the hold side would
+keep only 0.02 to 0.03 ns. The margin covers a tap between 20 and 30 ps,
+which moves the sampling point by 0.6 ns either way, and a global network
+slower than its priced 0.3 ns, which moves it later.
+
+The PLL is assumed to start its output and feedback dividers together, so
+that CLKOS at zero phase rises with the CLKOP edge that the feedback
+divider aligns with CLKI. The timing database has no PLL, so a static phase
+error of up to 0.250 ns either way is assumed.
 
 13.4 Checks on the Routed Design
 --------------------------------
@@ -741,9 +787,15 @@ Check Condition
 ===== ============================================================================
 1     Every IDDRX2F with its DELAYF, and every ODDRX2F, is placed in the IOLOGIC
       of its own pad in X2 mode. The DELAYF controls are driven from the fabric.
+      The marker register and its DELAYF are placed in the IOLOGIC of the
+      marker's own pad in IREG mode on the rising clock, with the DELAYF
+      controls tied off. A slice flip-flop on the marker fails this check.
 2     The ECLK of each comes from the edge clock gate of its own bank, fed by the
       PLL of its side, through the bank's edge clock buffer and edge clock wires
-      only. Its SCLK is the word clock divided from a gate of the same bank.
+      only. Its SCLK is the word clock divided from a gate of the same bank. The
+      marker register is clocked through a DCCA from CLKOS of the PLL whose CLKI
+      is the dedicated input of the machine_clk pad, reached over pips without
+      a timing class only.
 3     The spread of D_clock − D_data over the input lanes of one bank is at most
       1.167 ns (section 13.1).
 4     The spread of the gate-to-ball time over the eight output lanes is at most
@@ -752,15 +804,17 @@ Check Condition
 ===== ============================================================================
 
 ``tools/io_check.py`` runs the five checks on the routed JSON and the report
-JSON of one run. It prints one row per check and lane, one for the marker,
+JSON of one run. It prints one row per check and lane, three for the marker,
 and then every term of the paths with its source. Its exit status is 1 if a
 check fails, or if a cell, net, route, report section or database figure
 that it needs is missing. It prices the routes with the chip database query
 and path walk of ``tools/rgmii_check.py`` (section 12.3). nextpnr's edge
 clock router ends at the BNK_ECLK wire of each I/O tile, which the bank's
-edge clock reaches without a pip, so that join is priced at 0. nextpnr
-times the IDDRX2F outputs, the DELAYF outputs and the event_marker pad net,
-and the tool fails unless its figures give their arrivals to within 1.5 ps.
+edge clock reaches without a pip, so that join is priced at 0. The PLL site
+of check 2 follows from the function of the machine_clk pad in the Trellis
+I/O database (``LRC_GPLL0T_IN`` gives EHXPLL_LR). nextpnr times the IDDRX2F
+outputs and the DELAYF outputs of the lanes and the marker, and the tool
+fails unless its figures give their arrivals to within 1.5 ps.
 
 The figures of the checks are read or assumed as listed below.
 
@@ -772,13 +826,13 @@ Pips with a Trellis timing class                 per route      per route      c
 Pips without a timing class                      0.050 each     0.050 each     assumed, nextpnr default
 Edge clock and global network joins              0              0              assumed, nextpnr has none
 ECLKSYNCB, edge clock buffer and DCCA            0              0              assumed, nextpnr holds 0
-PLL_A CLKOS against CLKI, feedback subtracted    0 ± 0.250      0 ± 0.250      assumed
+PLL_R CLKOS against CLKI, feedback subtracted    0 ± 0.250      0 ± 0.250      assumed
 Input buffer LVDS, PAD to PADDI                  0.437          0.465 to 0.467 timing database
 Output buffer LVDS, PADDO to PAD                 0.957 to 0.959 1.011 to 1.013 timing database
 IDDRX2F set-up and hold of D, rising ECLK        0.284, 0.098   0.365, 0.055   timing database
 IDDRX2F set-up and hold of D, falling ECLK       0.284, 0.098   0.365, 0.055   assumed equal to rising
 ODDRX2F, ECLK to IOLDO                           0.973 to 0.977 1.131 to 1.141 timing database
-Flip-flop set-up and hold of M                   0, 0.231       0, 0.269       timing database
+IOLOGIC IREG set-up and hold of D, rising CLK    0.317, 0.258   0.378, 0.285   timing database
 DELAYF tap                                       0.025          0.025          assumed
 ================================================ ============== ============== ==========================
 
@@ -788,11 +842,10 @@ On the routed runs of both grades these are the same for every lane
 (D_clock 0.200 ns, D_data 0.587 ns on grade 8 and 0.615 to 0.617 ns on
 grade 7, gate to ball 2.230 to 2.236 ns and 2.442 to 2.454 ns), and checks
 1 to 4 are met. The real spread of the edge clock wires is not
-characterized. Check 5 fails on five of the six runs (four grade 8 seeds,
-two grade 7 seeds). The sampling point falls between −0.609 and 1.985 ns
-after the machine clock edge at the balls, inside the assumed change of the
-marker, and the hold side misses by 0.691 to 1.754 ns. It is set by the
-fabric route from the machine clock ball to PLL_A (3.7 to 4.7 ns) and that
-from the marker ball to its flip-flop (2.8 to 5.3 ns), both of which change
-from seed to seed. The one seed that meets it has the longest marker route
-and 0.659 ns of margin.
+characterized. Check 5 is met on all six runs (four grade 8 seeds, two
+grade 7 seeds), with margins to the assumed window of 16.832 ns and
+3.019 ns on grade 8 and 16.697 ns and 3.032 ns on grade 7. The fabric part
+of the PLL_R feedback net, the only routed term of the marker paths, is the
+same on every run of a grade, so the sampling point does not move from seed
+to seed. The global network, the DCCA and the dedicated pips of the marker
+paths are not characterized, and the DELAYF tap is assumed (section 13.3).

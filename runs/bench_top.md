@@ -2,10 +2,10 @@
 
 ## 1 Runs
 
-The top-level Verilator bench (`sim/top/`) was run on the RTL of commits
-bfca58c and b2aad8f, with the same figures on both. `make tb-full
-tb-full-g7` and `make tb-short tb-short-g7` ran in the working tree holding
-each commit's RTL and bench. The short runs take the
+The top-level Verilator bench (`sim/top/`) was run on the RTL of commit
+e00ebcd, and before it on bfca58c and b2aad8f, with the same figures on
+both of those. `make tb-full tb-full-g7` and `make tb-short tb-short-g7` ran
+in the working tree holding each commit's RTL and bench. The short runs take the
 13 committed case files, the nine reset, clock-loss and swap scenarios and
 the eight Ethernet scenarios. The full runs take 10,000 back-to-back mixed
 events from the named seed `tb-full-mixed`. Every run compares all eight
@@ -16,14 +16,21 @@ board reference with 300 ps of phase wander.
 
 ## 2 Results
 
-The results per target are listed below.
+The results per target at e00ebcd are listed below.
 
 | Target | Runs | Frames passed / failed | Worst latency | Mean latency | Event period |
 |---|---|---|---|---|---|
-| tb-short | 30 pass | 27,208 / 0 | 2578.6 ns (gen_edges) | 2557.7 ns | 899.10–900.90 ns |
-| tb-short-g7 | 30 pass | 27,192 / 0 | 2695.4 ns (gen_edges) | 2675.2 ns | 899.10–900.90 ns |
-| tb-full | 1 pass | 80,008 / 0 | 2566.1 ns | 2556.7 ns | 900.00 ns mean, 899.10–900.90 |
-| tb-full-g7 | 1 pass | 80,008 / 0 | 2682.9 ns | 2673.4 ns | 900.00 ns mean, 899.10–900.90 |
+| tb-short | 30 pass | 27,208 / 0 | 2579.5 ns (gen_mixed) | 2557.3 ns | 899.10–900.90 ns |
+| tb-short-g7 | 30 pass | 27,192 / 0 | 2695.4 ns (gen_edges) | 2674.2 ns | 899.10–900.90 ns |
+| tb-full | 1 pass | 80,008 / 0 | 2561.9 ns | 2552.5 ns | 900.00 ns mean, 899.10–900.90 |
+| tb-full-g7 | 1 pass | 80,008 / 0 | 2678.7 ns | 2669.2 ns | 900.00 ns mean, 899.10–900.90 |
+
+At b2aad8f the same targets gave 2578.6 and 2695.4 ns worst in the short
+sets and 2566.1 and 2682.9 ns worst (means 2556.7 and 2673.4 ns) in the full
+runs. From 8f03316 on the event clock comes from PLL_R, whose model gives
+it another phase against the word clocks than PLL_A's did, and the full
+runs' mean latency is 4.2 ns lower on both grades. The cause of the shift
+was not traced further.
 
 The bench's seed sets the random initial contents of the registers and the
 clock phases, and a build with more registers draws them differently. The
@@ -55,5 +62,5 @@ notes.
 The bench runs the cycle-based primitive models, so lane phase, jitter and
 drift are covered only by the lane receiver bench (`sim/lane_rx_timed/`). The
 RGMII data change half-way between the host's clock edges, so the pins'
-set-up and hold margins are not exercised. The netlist smoke test and line
-coverage were not run.
+set-up and hold margins are not exercised. Line coverage of the short set is
+recorded in `coverage.md` and the four-state run in `fourstate.md`.
