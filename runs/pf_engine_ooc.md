@@ -105,7 +105,8 @@ practice, but it is timed as a single cycle and still meets 160 MHz.
 
 ## 4 Not checked
 
-nextpnr reports setup slack only, so hold is not checked by this run. The
+nextpnr prints hold only where it finds a violation (`hold.md`), and this
+run gives no hold figure. The
 run is out of context: the inputs come from ideal ports, and the routes from
 the regionizer to the six track copies and the eleven stationary registers
 of each row are timed only in the full image.

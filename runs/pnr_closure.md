@@ -9,7 +9,8 @@ runs, so none is a sign-off run. Sets F, H, I and J ran six seeds side by side
 `tools/pnr_summary.py`, the crossings from `tools/crossing_check.py`, the
 RGMII figures from `tools/rgmii_check.py` and the units from
 `tools/unit_utilization.py`, all through `make pnr-summary`. nextpnr-ecp5
-reports no hold figures.
+checks hold on its own but prints only violations, and none were printed;
+`hold.md` records what it checks and the bound of `tools/hold_check.py`.
 
 | Set | RTL | Floorplan | Outcome |
 |---|---|---|---|
@@ -276,5 +277,6 @@ the rgmii_rxc ball to its dedicated clock entry only through a DLLDEL.
 
 ## 7 Not done
 
-No run was made without `--timing-allow-fail`, and no hold figure exists.
-The lane and marker inputs have no I/O budget.
+No run was made without `--timing-allow-fail`. Hold, the lane and marker
+budgets and the later sets K to N are recorded in `hold.md` and
+`pnr_flag_copies.md`.

@@ -7,7 +7,8 @@ Five sets of runs decided this work. All used nextpnr-ecp5 0.11.1 with
 `--timing-allow-fail` so that failing runs keep their reports. None is a
 sign-off run. The tables come from `tools/pnr_summary.py`, the crossings from
 `tools/crossing_check.py` and the per-unit figures from
-`tools/unit_utilization.py`. nextpnr-ecp5 reports no hold figures.
+`tools/unit_utilization.py`. nextpnr-ecp5 printed no hold figures, since it
+prints only hold violations (`hold.md`).
 
 | Set | RTL | Grade, seeds | Outcome |
 |---|---|---|---|
