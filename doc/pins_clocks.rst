@@ -235,6 +235,7 @@ algo_rst          algo_clk      start-up not done or soft_reset_algo
 algo_phase_rst    algo_clk      as algo_rst (the same signal)
 algo_bank_rst     algo_clk      as algo_rst, through a synchronizer of its own
 word_rst[w]       word_clk[w]   start-up not done or soft_reset_word[w]
+word_bank_rst[w]  word_clk[w]   as word_rst[w], through a synchronizer of its own
 word_phase_rst[w] word_clk[w]   as word_rst[w] (the same signal)
 lane_rst[l]       word of lane  as word_rst of its domain, or soft_reset_lane[l]
 ddr_rst[w]        none          gearbox reset of the start-up sequence
@@ -244,10 +245,10 @@ The phase resets serve the ``event_phase`` counters. An event reset sets the
 tag to 8'hFF and leaves the phase counters running, so they take the reset
 of their own domain only; the next marker then carries the restarted tag.
 The marker toggle is never reset, because a cleared toggle would look like a
-marker to every counter. ``algo_bank_rst`` resets the algorithm register
-bank and its bridge half. It takes the same hold as ``algo_rst`` through a
-second synchronizer, which the placer keeps beside the bank, and may leave
-reset one cycle apart from it.
+marker to every counter. ``algo_bank_rst`` and ``word_bank_rst`` reset the
+algorithm and word register banks and their bridge halves. Each takes the
+same hold as its domain reset through a second synchronizer, which the
+placer keeps beside the bank, and may leave reset one cycle apart from it.
 
 4.2 Software Reset Inputs
 -------------------------
@@ -375,6 +376,7 @@ event_rst          out   1     event        event domain reset
 algo_rst           out   1     algorithm    algorithm domain reset
 algo_phase_rst     out   1     algorithm    reset of the algorithm phase counter
 algo_bank_rst      out   1     algorithm    reset of the algorithm register bank
+word_bank_rst      out   4     word w       reset of the word register banks
 word_rst           out   4     word w       word domain reset
 word_phase_rst     out   4     word w       reset of the word phase counter
 lane_rst           out   24    word of lane input lane reset

@@ -32,6 +32,7 @@ module clock_reset (
     output wire        algo_rst,
     output wire        algo_phase_rst,
     output wire        algo_bank_rst,
+    output wire [3:0]  word_bank_rst,
     output wire [3:0]  word_rst,
     output wire [3:0]  word_phase_rst,
     output wire [23:0] lane_rst,
@@ -453,15 +454,17 @@ module clock_reset (
     // domain reset.
     assign algo_phase_rst = algo_rst;
 
-    // The algorithm register bank takes the same hold through a synchronizer
-    // of its own, which the placer keeps beside the bank: the domain reset
-    // reaches units all over the die, and the bank's paths from it pass
-    // logic before their flops. The two may leave reset one cycle apart.
+    // The register banks and their bridge halves take the same holds through
+    // synchronizers of their own, which the placer keeps beside the banks:
+    // a domain reset reaches units all over the die, and the banks' paths
+    // from it pass logic before their flops. A bank and its domain may leave
+    // reset one cycle apart.
     reset_sync algo_bank_reset (.clk(algo_clk), .hold(algo_hold), .rst(algo_bank_rst));
 
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : word_reset
             reset_sync word (.clk(word_clk[bank]), .hold(word_hold[bank]), .rst(word_rst[bank]));
+            reset_sync word_bank (.clk(word_clk[bank]), .hold(word_hold[bank]), .rst(word_bank_rst[bank]));
         end
     endgenerate
 

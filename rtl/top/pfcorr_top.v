@@ -47,6 +47,7 @@ module pfcorr_top #(
     wire        algo_rst;
     wire        algo_phase_rst;
     wire        algo_bank_rst;
+    wire [3:0]  word_bank_rst;
     wire [3:0]  edge_clk;
     wire [3:0]  word_clk;
     wire [3:0]  word_rst;
@@ -87,6 +88,7 @@ module pfcorr_top #(
         .algo_rst           (algo_rst),
         .algo_phase_rst     (algo_phase_rst),
         .algo_bank_rst      (algo_bank_rst),
+        .word_bank_rst      (word_bank_rst),
         .word_rst           (word_rst),
         .word_phase_rst     (word_phase_rst),
         .lane_rst           (lane_rst),
@@ -755,7 +757,7 @@ module pfcorr_top #(
         .wt_busy               (wt_busy),
         .wt_active             (wt_active),
         .clk_word              (word_clk),
-        .rst_word              (word_rst),
+        .rst_word              (word_bank_rst),
         .word_phase_valid      (word_valid_status),
         .word_phase_error      (word_phase_error),
         .rx_reset              (lane_rst),
