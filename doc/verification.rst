@@ -738,6 +738,6 @@ listed below.
 ================ ========================================== ===================
 Target           Result                                     Record
 ================ ========================================== ===================
-``tb-coverage``  96.0% of 3,431 lines of ``rtl/``           ``runs/coverage.md``
+``tb-coverage``  96.1% of 3,459 ``rtl/`` lines at 7a65e80     ``runs/coverage.md``
 ``four-state``   93 of 93 checks on each grade, two runs    ``runs/fourstate.md``
 ================ ========================================== ===================

@@ -2,9 +2,9 @@
 
 ## 1 Runs
 
-The top-level Verilator bench (`sim/top/`) was run on the RTL of commit
-e00ebcd, and before it on bfca58c and b2aad8f, with the same figures on
-both of those. `make tb-full tb-full-g7` and `make tb-short tb-short-g7` ran
+The top-level Verilator bench (`sim/top/`) was run on the RTL of commits
+e00ebcd and 7a65e80, with the same figures on both, and before them on
+bfca58c and b2aad8f. `make tb-full tb-full-g7` and `make tb-short tb-short-g7` ran
 in the working tree holding each commit's RTL and bench. The short runs take the
 13 committed case files, the nine reset, clock-loss and swap scenarios and
 the eight Ethernet scenarios. The full runs take 10,000 back-to-back mixed
@@ -16,7 +16,7 @@ board reference with 300 ps of phase wander.
 
 ## 2 Results
 
-The results per target at e00ebcd are listed below.
+The results per target at e00ebcd and 7a65e80 are listed below.
 
 | Target | Runs | Frames passed / failed | Worst latency | Mean latency | Event period |
 |---|---|---|---|---|---|

@@ -42,7 +42,9 @@ The line coverage per folder of `rtl/` is listed below.
 | total | 3,431 | 3,295 | 96.0% |
 
 The summary ends with `PASS line coverage 96.0%, bar 90.0%`. The bar of 90% is
-met on this commit. The figure printed by `verilator_coverage` itself, `Total
+met on this commit. At 7a65e80 the same target gives 96.1% of 3,459 lines
+(3,323 hit), with rtl/clk at 97.6% and the other folders within 0.1% of the
+table. The figure printed by `verilator_coverage` itself, `Total
 coverage (3513/3712) 94.00%`, counts coverage points, branches included, over
 the primitive models as well. The primitive models under `sim/prims/` have 172
 of 188 lines hit and are kept out of the total.
