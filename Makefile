@@ -7,7 +7,7 @@ override BUILD := $(abspath $(BUILD))
 B       := $(BUILD)
 GRADE   ?= 8
 SEEDS   ?= 1 2 3 4
-SEED    ?= 1
+SEED    ?= 2
 export TMPDIR ?= /tmp
 
 RTL      := $(sort $(wildcard rtl/*/*.v))
@@ -109,6 +109,9 @@ pack: $(SYNTH_DIR)/$(TOP).json
 	@grep -q "Info: Packing" $(SYNTH_DIR)/pack.log || { echo "pack: no packing in log"; exit 1; }
 	@echo "pack: grade $(GRADE) packed"
 
+# smoke test of the synthesized netlist (outside CI, 16 minutes and 8 GB)
+-include sim/netlist/netlist.mk
+
 # ---------------------------------------------------------------- place and route (outside CI)
 PNR_DIR := $(B)/pnr_g$(GRADE)
 
@@ -169,6 +172,7 @@ release:
 	$(MAKE) test
 	$(MAKE) tb-full tb-full-g7
 	$(MAKE) four-state GRADE=7
+	$(MAKE) netlist-smoke
 	$(MAKE) pnr GRADE=8
 	$(MAKE) pnr GRADE=7
 	$(MAKE) bitstream GRADE=8

@@ -37,27 +37,31 @@ The test command, which CI runs through `.ci/run`, is:
 
 It builds the model and runs its unit tests, regenerates and compares the CI
 cases, lints the RTL, checks the pin plan, runs the clock, unit, Ethernet,
-lane-memory, register-block and top-level benches, synthesizes the whole
-design with `synth_ecp5`, packs it for the device, and runs the planted-fault
-check. It takes about 15 minutes on four cores.
+lane-memory, register-block and top-level benches, measures the top-level
+bench's line coverage, runs the whole image four-state in Icarus,
+synthesizes the whole design with `synth_ecp5`, packs it for the device, and
+runs the planted-fault check. It takes about 15 minutes.
 
 Outside CI:
 
 | Command | Does |
 |---|---|
-| `make pnr GRADE=8` | place and route on the seeds in `SEEDS`, with the MOVE sites of `pnr/floorplan.py` (`EXPLORE=1` keeps failing runs, not for sign-off) |
-| `make pnr-summary GRADE=8` | Fmax table, placement picture, per-unit utilization, clock-crossing check and RGMII pin check of the routed runs; fails if any of them fails |
-| `make bitstream GRADE=8` | bitstream of the committed seed |
+| `make pnr GRADE=8` | place and route on the seeds in `SEEDS`, with the fixed sites of `pnr/floorplan.py` (`EXPLORE=1` keeps failing runs, not for sign-off) |
+| `make pnr-summary GRADE=8` | Fmax table, placement picture, per-unit utilization, clock-crossing check, hold bound, and RGMII, lane and marker pin checks of the routed runs; fails if any of them fails |
+| `make netlist-smoke` | top-level bench runs on the synthesized netlist (16 minutes, 8 GB) |
+| `make bitstream GRADE=8` | bitstream of the committed seed, `SEED` (2) |
 | `make tb-full tb-full-g7` | full-length runs of 10,000 generated events per grade |
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
 | `make release` | all of the above from a clean checkout |
 
 ## Status
 
-The RTL figures below come from commit b2aad8f and the runs recorded in
-`runs/`: the benches in `runs/bench_top.md` and the place-and-route runs of
-the complete image in `runs/pnr_closure.md` (set J). Later commits change
-only documents, run records, and comments and spacing in the RTL.
+The RTL figures below come from commit 7a65e80 and the runs recorded in
+`runs/`: the benches in `runs/bench_top.md`, coverage and the four-state run
+in `runs/coverage.md` and `runs/fourstate.md` (both also run by `make
+test`), and the place-and-route runs of the complete image
+in `runs/pnr_flag_copies.md` (set O). Later commits change only documents
+and run records.
 
 ### Met
 
@@ -65,13 +69,19 @@ only documents, run records, and comments and spacing in the RTL.
 |---|---|---|
 | RTL against the model, all 8 output lanes | 80,008 frames per grade of 10,000 mixed events, 0 failed | `runs/bench_top.md` |
 | CI set, reset, clock-loss, swap and Ethernet scenarios | 30 of 30 runs pass on each grade, no listed miss | `runs/bench_top.md` |
-| Worst per-event latency, simulation | 2566.1 ns (grade 8), 2682.9 ns (grade 7) in the full runs, 2578.6 and 2695.4 ns in the short sets, ceiling 2800 ns | `runs/bench_top.md` |
+| Worst per-event latency, simulation | 2561.9 ns (grade 8), 2678.7 ns (grade 7) in the full runs, 2579.5 and 2695.4 ns in the short sets, ceiling 2800 ns | `runs/bench_top.md` |
 | Sustained event period | 900.00 ns back to back on both grades | `runs/bench_top.md` |
 | Ethernet control plane through the pins | ARP, ping, register protocol with every identifier case, bad and back-to-back frames, receive and control resets, weight table loaded in mid-traffic, playback on 24 lanes, spy read-back, counters against the model | `runs/bench_top.md`, `doc/verification.rst` |
+| Line coverage of the top-level bench | 96.1% of 3,459 RTL lines at 7a65e80, bar 90% | `runs/coverage.md` |
+| Netlist smoke test | 3 runs of the short set on the synthesized grade 8 netlist, 2,384 frames, 0 failed; the whole short set 30 of 30 with the RTL's figures | `runs/netlist.md` |
+| Four-state run of the whole image | no x or z at any driven output or checked control signal after reset, both grades | `runs/fourstate.md` |
 | Block benches | MAC 23 tests at ±100 ppm, engine 40, lane memories 12, register block 418, regionizer, engine and weighting benches | `make test` |
 | Lane memories kept | 78 EBR synthesized: 48 input lanes, 16 output lanes, 4 Ethernet, 10 main path | `runs/control_plane.md` |
-| Complete image, grade 8, one seed | seed 2 meets every clock: algorithm 125.2 MHz, control 139.9, Ethernet receive 153.8, word clocks 131.5 to 146.0 (targets 120, 125, 125, 120), with every clock crossing within its bound | `runs/pnr_closure.md`, set J |
-| RGMII pins, grade 8 | IOLOGIC in their own pads, receive D_clock − D_data 0.750 to 0.874 ns against −0.795 to 0.903, transmit skew 0.034 ns against 0.4, on four seeds | `runs/pnr_closure.md`, set J |
+| Complete image, grade 8 | seeds 2 and 3 of set O meet every clock: seed 2 algorithm 131.0 MHz, control 149.0, Ethernet receive 145.6, word clocks 137.0 to 142.2 (targets 120, 125, 125, 120); all four seeds meet the algorithm, control and Ethernet receive clocks | `runs/pnr_flag_copies.md`, set O |
+| Clock crossings, grade 8 | every endpoint within its bound on all seeds of sets K to O, the marker tag at 2.6 ns at worst against 8.33 ns | `runs/pnr_flag_copies.md` |
+| Hold | every register input bounded above zero on every run of sets K to O (0.23 ns at worst), no violation reported by nextpnr | `runs/hold.md`, `runs/pnr_flag_copies.md` |
+| RGMII pins, both grades | IOLOGIC in their own pads, receive D_clock − D_data −0.076 to 0.446 ns against −0.795 to 0.903 (grade 8) and −0.747 to 0.885 (grade 7), transmit skew 0.034 ns against 0.4 | `runs/pnr_flag_copies.md` |
+| Lane and marker pins, both grades | every lane check met; marker sampled 2.8 to 3.4 ns before the machine clock edge at the balls on every seed, margins 16.7 and 3.0 ns against the assumed upstream timing | `runs/pnr_flag_copies.md`, `doc/pins_clocks.rst` section 13 |
 | Units out of context | regionizer 171.8–178.5 MHz, transmitter 190.8–195.1, receiver with memories 190.6–195.7, MAC 206–217, engine 195–211 (target 160 or 166) | `runs/units_ooc.md` |
 | I/O and clock structure places and routes | both grades, four seeds | `runs/io_proof.md` |
 | Protocol models | identifier rule and bank swap pass, flawed variants fail | `runs/formal.md` |
@@ -81,55 +91,51 @@ only documents, run records, and comments and spacing in the RTL.
 
 | Item | Best figure | Run |
 |---|---|---|
-| Complete image, grade 8, other seeds | seeds 1 and 3 miss one word clock each (88.6 and 116.5 MHz), seed 4 the algorithm, control and one word clock (113.7, 113.3, 116.0 MHz); over the four seeds algorithm 113.7 to 133.3, control 113.3 to 149.2, Ethernet receive 134.5 to 169.2 (met on all) | `runs/pnr_closure.md`, set J |
-| Clock crossings, grade 8 | marker tag into a word-domain phase counter in 8.49 and 8.45 ns on seeds 1 and 4, bound 8.33; all others met | `runs/pnr_closure.md`, set J |
-| Complete image, grade 7 (2 seeds) | algorithm clock 114.1 and 99.1 MHz (target 100), word clocks 100.8 to 142.3 (120), control clock 122.8 and 127.3 (125), Ethernet receive 147.7 and 148.5 (125) | `runs/pnr_closure.md`, set J |
-| Clock crossings, grade 7 | marker tag into word domain 0 in 8.64 ns on seed 1, bound 8.33 | `runs/pnr_closure.md`, set J |
-| RGMII receive window, grade 7 | D_clock − D_data up to 1.379 ns (seed 1) and 0.938 ns (seed 2) against 0.885 | `runs/pnr_closure.md`, set J |
-| Utilization, complete image | 70,485 LUT sites (84%), 54,164 FF, 78 EBR, 69 multipliers, estimate 48,600 / 132 / 94 | `runs/pnr_closure.md`, set J |
-| Control plane LUTs | 7,327 LUTs synthesized (7,319 LUT sites placed) and 4 EBR, against 3,500 and 4 | `runs/control_plane.md`, `runs/pnr_closure.md` |
+| Complete image, grade 8, other seeds | seed 4 misses word clock 2 at 117.8 MHz and seed 1 at 98.4 MHz | `runs/pnr_flag_copies.md`, set O |
+| Complete image, grade 7 (2 seeds) | algorithm clock met on both seeds (114.4 and 117.1 MHz against 100); control clock 121.6 and 124.7 MHz (125), Ethernet receive 126.9 and 118.7 (125), word clocks 87.5 to 133.4 (120) | `runs/pnr_flag_copies.md`, set O |
+| Utilization, complete image | 70,549 LUT sites (84%), 55,099 FF, 78 EBR, 69 multipliers, estimate 48,600 / 132 / 94 | `runs/pnr_flag_copies.md`, set O |
+| Control plane LUTs | 7,327 LUTs synthesized and 4 EBR, against 3,500 and 4 | `runs/control_plane.md` |
 | Weighting and sort unit out of context | 157.8 and 158.8 MHz on grade 8, target 160 | `runs/units_ooc.md` |
+| Sign-off run | no run without `--timing-allow-fail` yet | |
 
 ## Known issues
 
 Each item says what is missing or failing and why.
 
-1. **Grade 8 meets every clock on one seed of four.** With the fixes of
-   a365396, fb02623, d814619, bfca58c and b2aad8f and the fixed sites of
-   `pnr/floorplan.py` (MOVE cells and lane block RAMs), seed 2 of the
-   complete image meets every clock and every crossing bound; seeds 1 and 3
-   miss one word clock each (88.6 and 116.5 MHz) and seed 4 three clocks
-   (algorithm 113.7, control 113.3, word 116.0 MHz) (`runs/pnr_closure.md`,
-   set J, commit b2aad8f). The image fills 84% of the LUT sites, and the
-   worst paths are long routes to flops the placer put away from their
-   logic: a word-domain phase counter's valid flag, which fans out to every
-   lane of its domain, placed 70 columns from the counter; a receiver's
-   playback flag; the 63-bit MDIO frame register's reset; a phase counter's
-   reset into the algorithm register bank. Five attempts are behind this
-   figure: the pipelining of 7dbc6cf, the control-plane restructuring of
-   a365396 and fb02623, the tag copy and local resets of d814619 and
-   bfca58c, the block RAM sites of b2aad8f, and region floorplans, which the
-   static placer could not legalize (item 13). The next steps are a copy of
-   the phase-valid flag for the counter's own logic, an MDIO frame register
-   without a reset, and the phase counter's reset into the register bank
-   through a flop. The target stays 120 MHz.
-2. **Grade 7 is not closed.** On two seeds of set J the algorithm clock
-   reaches 114.1 and 99.1 MHz against 100, the word clocks 100.8 to 142.3 MHz
-   against 120, the control clock 122.8 and 127.3 MHz against 125; the
-   Ethernet receive clock meets 125 MHz (`runs/pnr_closure.md`). The paths
-   are those of item 1 with the slower fabric. The lane FIFO's write enable,
-   which reaches its LUT RAM across the die, cannot take a registered write
-   port: with one, the grade 7 `control_reset` run counts 5 schedule errors,
-   because the regionizer has no spare cycle for it. The grade 7 image keeps
-   the same logic and is not grown. The marker tag into word domain 0
-   arrives in 8.64 ns against the 8.33 ns bound of the interface document on
-   seed 1, as it does on grade 8 seeds 1 and 4 (8.49 and 8.45 ns).
+1. **Grade 8 meets every clock on two seeds of four.** In set O (commit
+   7a65e80) seeds 2 and 3 meet every clock, every crossing bound and every
+   pin, hold and budget check; seed 4 misses word clock 2 at 117.8 MHz and
+   seed 1 at 98.4 MHz, while all four seeds meet the algorithm, control and
+   Ethernet receive clocks (`runs/pnr_flag_copies.md`). Sets K, L and N of
+   this work met two seeds of four each, against one for set J. The misses
+   left are flops placed among distant loads: the phase counter's valid
+   flag, whose next-state logic synthesis shares with its copies so that the
+   shared LUT can land beside a distant copy, and a transmitter's frame tag
+   placed beside the output buffer RAM it addresses. The image fills 84% of
+   the LUT sites. The next fixes are a one-cycle-late status flop for the
+   register bank, the flag's next-state logic kept apart from its copies,
+   and a copy of the frame tag for the buffer address. The target stays
+   120 MHz.
+2. **Grade 7 is not closed.** On both seeds of set O the algorithm clock
+   meets 100 MHz (114.4 and 117.1 MHz), and the control clock reaches 121.6
+   and 124.7 MHz against 125, the Ethernet receive clock 126.9 and 118.7 MHz,
+   and the word clocks 87.5 to 133.4 MHz against 120
+   (`runs/pnr_flag_copies.md`). The paths are those of item 1 with the
+   slower fabric, with the word banks' reset into the bridges and the MDIO
+   bit count besides. The lane FIFO's write enable, which reaches its LUT
+   RAM across the die, cannot take a registered write port: with one, the
+   grade 7 `control_reset` run counts 5 schedule errors, because the
+   regionizer has no spare cycle for it. The grade 7 image keeps the same
+   logic and is not grown. On grade 7 the clock monitor's toggle reaches its
+   first synchronizer flop in 8.50 ns (set N seed 2) and 8.29 ns (set O seed
+   1) against the 8.00 ns bound of one control period; the toggle changes
+   once in 50 ns.
 3. **Units over their LUT estimates.** Per unit in the routed complete image
-   (`runs/pnr_closure.md`, set J seed 2): receivers with their FIFOs and
-   memories 15,811 LUT sites (estimate 6,000), linking array with the pileup
-   sums and resolution 27,554 (16,000), sorter and output buffers 9,093
-   (6,000), control plane 7,319 (3,500, `runs/control_plane.md`),
-   transmitters 2,732 (1,600), regionizer 6,386 (6,000); 70,485 in all
+   (`runs/pnr_flag_copies.md`, set O seed 2): receivers with their FIFOs and
+   memories 15,864 LUT sites (estimate 6,000), linking array with the pileup
+   sums and resolution 27,457 (16,000), sorter and output buffers 9,095
+   (6,000), control plane 7,283 (3,500, `runs/control_plane.md`),
+   transmitters 2,761 (1,600), regionizer 6,409 (6,000); 70,549 in all
    against 48,600.
 4. **The complete image needed a flow fix to place at all.** Every flip-flop
    of an ECP5 logic tile shares one LSR net, and yosys gives each forced
@@ -139,31 +145,37 @@ Each item says what is missing or failing and why.
    on four units). nextpnr's heap placer also caps its retries at 10,000 on
    this image, because its limit overflows 32 bits; only a timeout of 0
    lifts it.
-5. **RGMII receive window missed on grade 7, small margin on grade 8.**
-   `tools/rgmii_check.py` checks the budget of `doc/pins_clocks.rst` section
-   12 on the routed design. On the four grade 8 seeds of sets I and J the
-   receive inputs meet the window with 0.029 ns to spare; on both grade 7
-   seeds of set J they miss the upper bound by 0.494 and 0.053 ns, and on
-   one grade 8 seed of 7dbc6cf by 0.343 ns (`runs/pnr_closure.md`,
-   `doc/pins_clocks.rst` section 12.3). In
-   nextpnr's routing graph the rgmii_rxc ball reaches its dedicated clock
-   entry only through its DLLDEL, so the clock takes fabric wires to its DCCA,
-   and about 0.6 ns of the clock delay (global network, DCCA) is assumed
-   because nextpnr holds no figure for it. The remedies are a DELAYF on the
-   data inputs, the PHY's receive delay turned off, or the DLLDEL in the
-   clock path. No I/O budget exists for the lanes and the marker.
+5. **Pin budgets rest on assumed figures.** The RGMII receive inputs pass a
+   DELAYF of 32 taps and meet the window of `doc/pins_clocks.rst` section 12
+   on every run of sets K to O (`runs/pnr_flag_copies.md`); the tap (25 ps),
+   about 0.6 ns of the clock path (global network, DCCA) and the PHY's
+   figures are assumed. The marker is taken in its pad behind 120 taps on
+   the event clock of PLL_R, and its sampling point, 2.8 to 3.4 ns before the
+   machine clock edge at the balls, is the same on every seed. The
+   specification gives no marker timing, so section 13 states the window
+   the upstream must meet and checks it against an assumed change 1 to 4 ns
+   after the edge with 0.5 ns of board skew. With the DELAYF taps at 0 the
+   check would still pass, with 0.02 ns of hold margin. The output lanes'
+   budget covers the FPGA share only, because the next layer's receiver has
+   no specified skew.
 6. **The weighting and sort unit misses its out-of-context target**, 157.8
    and 158.8 MHz against 160 on grade 8 (`runs/units_ooc.md`), on sorter and
    weight-table paths.
-7. **Release checks not yet run:** line coverage of the top-level bench, a
-   smoke test of the synthesized netlist, a four-state Icarus run of the whole
-   image (the units and the Ethernet blocks were checked alone), hold timing
-   of a routed complete image, and the four-seed sign-off without
-   `--timing-allow-fail`.
+7. **Release checks not yet run:** the four-seed sign-off without
+   `--timing-allow-fail`, and the netlist smoke test on grade 7 (its target
+   takes `GRADE=7` but has not run). Line coverage, the four-state run, the
+   grade 8 netlist smoke test and the hold bound are in place
+   (`runs/coverage.md`, `runs/fourstate.md`, `runs/netlist.md`,
+   `runs/hold.md`). The netlist build takes 16 minutes and 8 GB, so it runs
+   in `make release`, not in CI. nextpnr-ecp5 checks hold itself but prices global clock
+   nets at zero, so its silence proves little; `tools/hold_check.py` adds
+   the priced clock insertion, which rests on nextpnr's 50 ps default for
+   the global pips and 0 for the DCCA.
 8. **Assumed device and board figures.** The DELAYF tap (25 ps), MOVE pulse
    width (4.2 ns), set-up and hold window and PLL lock time in the primitive
-   models, the PHY's internal-delay strapping, its 10 ms reset and the RGMII
-   board skews are assumptions, not data-sheet or board values.
+   models, the PLL static phase error (0.25 ns), the PHY's internal-delay
+   strapping, its 10 ms reset, the RGMII board skews and the marker's
+   upstream timing are assumptions, not data-sheet or board values.
 9. **Sorter structure differs from the plan.** Neutrals are inserted two per
    cycle into the charged top 12 instead of sorting networks and a merge,
    because the networks with their multiplexers cost more LUTs.
@@ -188,9 +200,12 @@ Each item says what is missing or failing and why.
     on every seed, because the placer's global step does not see regions;
     the heap placer with the domain regions was still in its analytical step
     after 40 minutes (`runs/pnr_closure.md` section 4). The floorplan
-    therefore fixes cells to sites instead, so far only the MOVE cells.
-14. **Worst latency depends on the bench seed.** The same events give a worst
-    latency of 2582.8 ns at 863da49 and 2566.1 ns from a365396 on, whose
-    phase counters are cycle-equivalent, because the seed's random register
-    contents and clock phases are drawn differently when registers are added
-    (`runs/bench_top.md`). All runs stay below the 2.8 µs ceiling.
+    therefore fixes cells to sites instead: the MOVE cells and the lane
+    block RAMs.
+14. **Worst latency depends on the bench seed and the clock models.** The
+    same events give a worst latency of 2582.8 ns at 863da49, 2566.1 ns from
+    a365396 on and 2561.9 ns from 8f03316 on, where the event clock comes
+    from another PLL model with another phase, because the seed's random
+    register contents and clock phases are drawn differently when registers
+    or clocks change (`runs/bench_top.md`). All runs stay below the 2.8 µs
+    ceiling.
