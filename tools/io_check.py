@@ -6,14 +6,13 @@
 routed nextpnr run. The paths are followed and priced as in rgmii_check.py,
 whose chip database query and path classes are used here."""
 
-import argparse
 import json
 import math
 import os
 import re
 import sys
 
-from rgmii_check import (DELAY_TAP_PS, CheckError, Database, Design, Hop, arrival, counted,
+from rgmii_check import (DELAY_TAP_PS, run_tool, CheckError, Database, Design, Hop, arrival, counted,
                          delay_model, figure_terms, input_taps, run_query, site, span, total, trellis_root)
 
 INPUT_LANES = ["rx_lane[%d]" % lane for lane in range(24)]
@@ -536,35 +535,5 @@ def check(routed, report_path, nextpnr, trellis_db):
     return [row for row in rows if row is not None], terms, ok
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("routed", help="routed JSON of one run")
-    parser.add_argument("report", help="nextpnr --report JSON of the same run")
-    parser.add_argument("--nextpnr", default="nextpnr-ecp5")
-    parser.add_argument("--trellis-db", help="Project Trellis database folder")
-    args = parser.parse_args()
-
-    try:
-        rows, terms, ok = check(args.routed, args.report, args.nextpnr, args.trellis_db)
-    except CheckError as error:
-        sys.exit("io_check: %s" % error)
-    except (OSError, ValueError, KeyError, TypeError, IndexError, AttributeError) as error:
-        sys.exit("io_check: cannot read the run: %s: %s" % (type(error).__name__, error))
-
-    run = "/".join(os.path.abspath(args.routed).split(os.sep)[-3:-1])
-    print("| Run | Check | Item | Figures ns | Bound ns | Result |")
-    print("|---|---|---|---|---|---|")
-    for number, item, figures, bound, met in sorted(rows, key=lambda row: row[0]):
-        result = "met" if met else "FAIL"
-        print("| %s | %d | %s | %s | %s | %s |" % (run, number, item, figures, bound, result))
-    print()
-    print("| Run | Term | Value ns | Source |")
-    print("|---|---|---|---|")
-    for term in terms:
-        print("| %s | %s | %s | %s |" % ((run,) + term))
-    if not ok:
-        sys.exit(1)
-
-
 if __name__ == "__main__":
-    main()
+    run_tool("io_check", check)

@@ -585,8 +585,10 @@ def check(routed, report_path, nextpnr, trellis_db):
     return rows, terms, ok
 
 
-def main():
-    parser = argparse.ArgumentParser()
+def run_tool(tool, check_run):
+    """Command line of a pin check: one routed run in, two tables out, exit
+    status 1 on a failed check or an unreadable run."""
+    parser = argparse.ArgumentParser(prog=tool)
     parser.add_argument("routed", help="routed JSON of one run")
     parser.add_argument("report", help="nextpnr --report JSON of the same run")
     parser.add_argument("--nextpnr", default="nextpnr-ecp5")
@@ -594,16 +596,16 @@ def main():
     args = parser.parse_args()
 
     try:
-        rows, terms, ok = check(args.routed, args.report, args.nextpnr, args.trellis_db)
+        rows, terms, ok = check_run(args.routed, args.report, args.nextpnr, args.trellis_db)
     except CheckError as error:
-        sys.exit("rgmii_check: %s" % error)
+        sys.exit("%s: %s" % (tool, error))
     except (OSError, ValueError, KeyError, TypeError, IndexError, AttributeError) as error:
-        sys.exit("rgmii_check: cannot read the run: %s: %s" % (type(error).__name__, error))
+        sys.exit("%s: cannot read the run: %s: %s" % (tool, type(error).__name__, error))
 
     run = "/".join(os.path.abspath(args.routed).split(os.sep)[-3:-1])
     print("| Run | Check | Item | Figures ns | Bound ns | Result |")
     print("|---|---|---|---|---|---|")
-    for number, item, figures, bound, met in rows:
+    for number, item, figures, bound, met in sorted(rows, key=lambda row: row[0]):
         print("| %s | %d | %s | %s | %s | %s |" % (run, number, item, figures, bound, "met" if met else "FAIL"))
     print()
     print("| Run | Term | Value ns | Source |")
@@ -617,4 +619,4 @@ def main():
 if "ctx" in globals():
     query(globals()["ctx"])
 elif __name__ == "__main__":
-    main()
+    run_tool("rgmii_check", check)
