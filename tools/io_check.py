@@ -12,7 +12,7 @@ import os
 import re
 import sys
 
-from rgmii_check import (DELAY_TAP_PS, run_tool, CheckError, Database, Design, Hop, arrival, counted,
+from rgmii_check import (DELAY_TAP_PS, integer, run_tool, CheckError, Database, Design, Hop, arrival, counted,
                          delay_model, figure_terms, input_taps, run_query, site, span, total, trellis_root)
 
 INPUT_LANES = ["rx_lane[%d]" % lane for lane in range(24)]
@@ -51,12 +51,6 @@ MARKER_WINDOW_PS = (MARKER_CHANGE_PS[1] + MARKER_SKEW_PS,
 
 # assumed, the timing database has no PLL
 PLL_PHASE_ERROR_PS = 250
-
-
-def integer(value):
-    # yosys and nextpnr write integer parameters as 32-bit binary strings
-    text = str(value).strip()
-    return int(text, 2) if len(text) == 32 and set(text) <= {"0", "1"} else int(text)
 
 
 def spread(values):

@@ -363,6 +363,12 @@ def placement(design):
     return rows, iologic
 
 
+def integer(value):
+    # yosys and nextpnr write integer parameters as 32-bit binary strings
+    text = str(value).strip()
+    return int(text, 2) if len(text) == 32 and set(text) <= {"0", "1"} else int(text)
+
+
 def input_taps(design, cell):
     """Taps of the input delay in an IOLOGIC; an IOLOGIC without a DELAYF has
     no DELAY settings and no delay."""
@@ -373,8 +379,7 @@ def input_taps(design, cell):
             raise CheckError("%s has DELAY settings without DEL_VALUE" % cell)
         return 0
     try:
-        # yosys and nextpnr write integer parameters as 32-bit binary strings
-        taps = int(value, 2) if len(value) == 32 and set(value) <= {"0", "1"} else int(value)
+        taps = integer(value)
     except ValueError:
         raise CheckError("%s has DELAY.DEL_VALUE %r" % (cell, value))
     if not 0 <= taps <= 127:

@@ -88,7 +88,7 @@ module mdio_master (
 
             if (period_end) begin
                 mdc       <= 1'b0;
-                bit_count <= bit_count + 6'd1;
+                bit_count <= next_bit;
                 if (next_bit < START_BIT || next_bit == START_BIT + 6'd1 || next_bit == TURNAROUND_BIT)
                     mdio_out <= 1'b1;
                 else if (next_bit == START_BIT || next_bit == TURNAROUND_BIT + 6'd1)
@@ -97,7 +97,7 @@ module mdio_master (
                     mdio_out <= frame[27];
                     frame    <= {frame[26:0], frame[27]};
                 end
-                drive     <= !(reading && bit_count + 6'd1 >= TURNAROUND_BIT);
+                drive     <= !(reading && next_bit >= TURNAROUND_BIT);
                 if (bit_count == 6'd63) begin
                     mdio_busy        <= 1'b0;
                     drive            <= 1'b0;

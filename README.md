@@ -61,7 +61,9 @@ The RTL figures below come from commit 7a65e80 and the runs recorded in
 in `runs/coverage.md` and `runs/fourstate.md` (both also run by `make
 test`), and the place-and-route runs of the complete image
 in `runs/pnr_flag_copies.md` (set O). Later commits change only documents,
-run records, the netlist smoke test and the Makefile's committed seed.
+run records, the netlist smoke test, the Makefile's committed seed, the
+check tools' shared code and, in the MDIO master, the spelling of one
+expression (the next bit count, used where `bit_count + 1` was written).
 
 ### Met
 
