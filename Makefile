@@ -71,11 +71,19 @@ include sim/eth/eth.mk
 include sim/unit/lane_rx_mem/lane_rx_mem.mk
 
 # ---------------------------------------------------------------- lint and pins
+# The lint passes only on a zero exit of verilator and a log without errors.
+# Domain resets leave their synchronizers in their own domain, and the local
+# copies take them as asynchronous sets while the units take them as
+# synchronous resets, which SYNCASYNCNET would flag on every domain.
 lint:
-	verilator --lint-only -Wall -Wno-fatal --timing $(INCLUDES) $(PRIMS) $(RTL) \
-	    --top-module $(TOP) 2>&1 | tee $(B)/lint.log | grep -E "^%(Error|Warning)" \
-	    | cut -d: -f1 | sort | uniq -c; \
-	! grep -q "^%Error" $(B)/lint.log
+	@mkdir -p $(B)
+	verilator --lint-only -Wall -Wno-fatal -Wno-SYNCASYNCNET --timing $(INCLUDES) $(PRIMS) $(RTL) \
+	    --top-module $(TOP) > $(B)/lint.log 2>&1; status=$$?; \
+	    grep -E "^%(Error|Warning)" $(B)/lint.log | cut -d: -f1 | sort | uniq -c; \
+	    test $$status -eq 0 || { echo "lint: verilator exit $$status"; exit 1; }; \
+	    test -f $(B)/lint.log || { echo "lint: no log"; exit 1; }; \
+	    grep -q "^%Error" $(B)/lint.log; found=$$?; \
+	    test $$found -eq 1 || { echo "lint: errors, or the log cannot be read"; exit 1; }
 
 check-lpf:
 	python3 tools/check_lpf.py --lpf $(LPF) --top rtl/top/pfcorr_top.v

@@ -519,6 +519,7 @@ module clock_reset (
 
     (* syn_useioff *)
     reg       marker_pin;
+    reg       marker_last;
     reg       marker_pending;
     reg [5:0] marker_wait;
     reg       marker_now;
@@ -526,24 +527,31 @@ module clock_reset (
 
     initial begin
         marker_pin     = 1'b0;
+        marker_last    = 1'b0;
         marker_pending = 1'b0;
         marker_wait    = 6'd0;
         marker_now     = 1'b0;
         tag            = 8'hFF;
     end
 
-    always @(posedge event_clk)
-        marker_pin <= marker_delayed;
+    always @(posedge event_clk) begin
+        marker_pin  <= marker_delayed;
+        marker_last <= marker_pin;
+    end
 
-    // Markers are 36 cycles apart and the delay is at most 35, so one
-    // countdown is enough.
+    // A marker is taken on its rising edge only. Across a machine clock
+    // gap the marker stays high for several event clock cycles and must
+    // still count once. Markers are 36 cycles apart and the delay is at
+    // most 35, so one countdown is enough.
+    wire marker_rise = marker_pin && !marker_last;
+
     always @(posedge event_clk)
         if (event_rst) begin
             marker_pending <= 1'b0;
             marker_now     <= 1'b0;
         end else begin
             marker_now <= 1'b0;
-            if (marker_pin) begin
+            if (marker_rise) begin
                 marker_pending <= delay_event != 6'd0;
                 marker_wait    <= delay_event - 6'd1;
                 marker_now     <= delay_event == 6'd0;

@@ -42,6 +42,19 @@ module mdio_master (
     reg         mdio_out;
     reg  [1:0]  mdio_sync;
 
+    // A PHY left inside a frame takes the next frame's bits as its rest, so
+    // a frame once started always runs to its end. A reset clears only the
+    // result, and the frame state needs no reset.
+    reg         keep_result;
+
+    initial begin
+        mdio_busy   = 1'b0;
+        mdc         = 1'b0;
+        drive       = 1'b0;
+        mdio_out    = 1'b1;
+        keep_result = 1'b0;
+    end
+
     assign mdio = drive ? mdio_out : 1'bz;
 
     wire [5:0] next_bit = bit_count + 6'd1;
@@ -57,22 +70,16 @@ module mdio_master (
 
         period_end <= 1'b0;
 
-        if (rst) begin
-            mdio_busy        <= 1'b0;
-            mdio_rdata_valid <= 1'b0;
-            mdio_rdata       <= 16'd0;
-            mdc              <= 1'b0;
-            drive            <= 1'b0;
-            mdio_out         <= 1'b1;
-        end else if (!mdio_busy) begin
-            if (mdio_start) begin
-                mdio_busy <= 1'b1;
-                cycle     <= 6'd0;
-                bit_count <= 6'd0;
-                reading   <= mdio_command[31:30] == 2'b10;
-                frame     <= {mdio_command[31:30], mdio_command[25:16], mdio_command[15:0]};
-                drive     <= 1'b1;
-                mdio_out  <= 1'b1;
+        if (!mdio_busy) begin
+            if (mdio_start && !rst) begin
+                mdio_busy   <= 1'b1;
+                keep_result <= 1'b1;
+                cycle       <= 6'd0;
+                bit_count   <= 6'd0;
+                reading     <= mdio_command[31:30] == 2'b10;
+                frame       <= {mdio_command[31:30], mdio_command[25:16], mdio_command[15:0]};
+                drive       <= 1'b1;
+                mdio_out    <= 1'b1;
                 if (mdio_command[31:30] == 2'b10)
                     mdio_rdata_valid <= 1'b0;
             end
@@ -83,7 +90,7 @@ module mdio_master (
             if (cycle == RISE_CYCLE)
                 mdc <= 1'b1;
 
-            if (cycle == SAMPLE_CYCLE && reading && bit_count >= READ_DATA_BIT)
+            if (cycle == SAMPLE_CYCLE && reading && keep_result && bit_count >= READ_DATA_BIT)
                 mdio_rdata <= {mdio_rdata[14:0], mdio_sync[1]};
 
             if (period_end) begin
@@ -102,10 +109,16 @@ module mdio_master (
                     mdio_busy        <= 1'b0;
                     drive            <= 1'b0;
                     mdio_out         <= 1'b1;
-                    if (reading)
+                    if (reading && keep_result)
                         mdio_rdata_valid <= 1'b1;
                 end
             end
+        end
+
+        if (rst) begin
+            keep_result      <= 1'b0;
+            mdio_rdata_valid <= 1'b0;
+            mdio_rdata       <= 16'd0;
         end
     end
 

@@ -856,14 +856,18 @@ module regionizer (
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  // writes into a buffer whose region 0 has started
+  // Writes into a buffer whose valid region 0 has started. A phase reload
+  // repeats or skips part of the schedule, and every event in flight then
+  // goes out idle at the transmitters, so the buffers are free again.
   reg [1:0] buffer_read;
 
+  wire valid_region0 = rg_start && rg_region == 2'd0 && rg_event_valid;
+
   always @(posedge clk)
-    if (rst) begin
+    if (rst || phase_break) begin
       buffer_read <= 2'd0;
     end else begin
-      if (rg_start && rg_region == 2'd0)
+      if (valid_region0)
         buffer_read[emit_parity] <= 1'b1;
       if (at_collect)
         buffer_read[~collect_parity] <= 1'b0;
@@ -874,8 +878,8 @@ module regionizer (
       if (rg_start && rg_region == 2'd0 && !trailer_applied)
         $error("regionizer: region 0 started before the trailers were applied");
 
-      if ((store_busy || em_busy || had_busy || mu_busy) &&
-          (buffer_read[collect_parity] || (rg_start && rg_region == 2'd0)))
+      if ((store_busy || em_busy || had_busy || mu_busy) && !phase_break &&
+          (buffer_read[collect_parity] || valid_region0))
         $error("regionizer: region write after region 0 of its event started");
     end
 

@@ -1260,27 +1260,53 @@ module tb_eth_mac;
         probe_released;
         end_test;
 
-        begin_test("control reset stops an MDIO transaction");
+        // A control reset lands in the data of a write and of a read. The
+        // frames must run to their end on the bus, the write must land, and
+        // the read's data must be dropped.
+        begin_test("control reset lets a running MDIO frame finish");
+        n = phy_writes;
         mdio_command = {2'b01, 4'd0, 5'd1, 5'd6, 16'h1234};
         mdio_start   = 1'b1;
         mdc_rise     = -1000.0;
         idle(1);
         mdio_start   = 1'b0;
         idle(50 * 45);
-        mdio_checked = 1'b0;
         rst_ctrl = 1'b1;
         idle(8);
         rst_ctrl = 1'b0;
         idle(2);
-        if (mdio_busy !== 1'b0)
-            note("mdio_busy after a control reset", mdio_busy, 0);
-        idle(200);
-        phy_abort;
+        if (mdio_busy !== 1'b1)
+            note("mdio_busy after a control reset in a write", mdio_busy, 1);
+        for (k = 0; k < 5000 && mdio_busy === 1'b1; k = k + 1)
+            idle(1);
+        if (k + 50 * 45 + 11 < 64 * 50 || k + 50 * 45 + 11 > 66 * 50)
+            note("length of the write frame in control cycles", k + 50 * 45 + 11, 64 * 50);
+        if (phy_writes != n + 1 || phy_register[6] !== 16'h1234)
+            note("register 6 after a write across a control reset", phy_register[6], 16'h1234);
+        idle(50);
         probe_released;
-        mdio_checked = 1'b1;
-        mdio_transaction(2'b10, 5'd1, 5'd6, 16'h0000);
-        if (mdio_rdata !== 16'h1000 + 6 * 16'h0111)
-            note("register 6 after a cut write", mdio_rdata, 16'h1000 + 6 * 16'h0111);
+
+        n = phy_reads;
+        mdio_command = {2'b10, 4'd0, 5'd1, 5'd7, 16'h0000};
+        mdio_start   = 1'b1;
+        mdc_rise     = -1000.0;
+        idle(1);
+        mdio_start   = 1'b0;
+        idle(50 * 55);
+        rst_ctrl = 1'b1;
+        idle(8);
+        rst_ctrl = 1'b0;
+        for (k = 0; k < 5000 && mdio_busy === 1'b1; k = k + 1)
+            idle(1);
+        if (phy_reads != n + 1)
+            note("PHY reads after a read across a control reset", phy_reads, n + 1);
+        if (mdio_rdata_valid !== 1'b0 || mdio_rdata !== 16'h0000)
+            note("read data kept across a control reset", mdio_rdata, 0);
+        idle(50);
+        probe_released;
+        mdio_transaction(2'b10, 5'd1, 5'd7, 16'h0000);
+        if (mdio_rdata_valid !== 1'b1 || mdio_rdata !== 16'h1000 + 7 * 16'h0111)
+            note("register 7 after the reset", mdio_rdata, 16'h1000 + 7 * 16'h0111);
         end_test;
 
         // ---------------------------------------------------------------- PHY reset

@@ -10,7 +10,7 @@ mkdir -p "$out"
 cd "$root"
 
 sources="sim/lane_rx_timed/tb_lane_rx_timed.v rtl/lane/lane_rx.v rtl/lane/lane_mem.v rtl/common/flag_copy.v rtl/io/lane_in_phy.v
-         rtl/clk/reset_sync.v rtl/clk/clock_monitor.v rtl/clk/clock_reset.v rtl/clk/event_phase.v
+         rtl/clk/reset_pipe.v rtl/clk/reset_sync.v rtl/clk/clock_monitor.v rtl/clk/clock_reset.v rtl/clk/event_phase.v
          sim/prims/EHXPLLL.v sim/prims/ECLKSYNCB.v sim/prims/CLKDIVF.v sim/prims/DELAYF.v
          sim/prims/IDDRX2F.v sim/prims/ODDRX2F.v"
 
