@@ -155,11 +155,13 @@ is not answered is counted once under the first reason that applies.
 Frame                                                        Outcome
 ============================================================ ===================
 destination neither the board's MAC address nor broadcast    RX_ADDRESS_DROPS
-broadcast, and not an ARP request as defined below           RX_ADDRESS_DROPS
+broadcast, and not an ARP request of the form below,         RX_ADDRESS_DROPS
+whatever its target IP address
 EtherType other than 16'h0806 (ARP) and 16'h0800 (IPv4)      RX_PROTOCOL_DROPS
 ARP request (hardware type 1, protocol 16'h0800, lengths 6   ARP reply, counted
 and 4, operation 1) for the board's IP address               in ARP_REPLIES
-any other ARP frame                                          RX_PROTOCOL_DROPS
+any other ARP frame, broadcast requests for another IP       RX_PROTOCOL_DROPS
+address included
 IPv4 with version not 4, header length not 5 words, header   RX_IP_ERRORS
 checksum wrong, total length below 28 or beyond the frame,
 more-fragments flag set or fragment offset not 0
@@ -250,11 +252,12 @@ the frame FIFO, because it resets both ends of the crossing, as follows:
   and it is counted at most once, in RX_PHY_ERRORS.
 
 A control reset resets the receive domain, the frame FIFO, the transmit
-side, the protocol engine and the MDIO master. A frame being sent is cut
-off, a request in execution is abandoned without a reply, LAST and the
-stored reply are cleared, and the MAC and IP addresses return to their
-reset values. The first frame that arrives after the receive domain has left
-reset is received and answered as usual.
+side, the protocol engine and the MDIO master, which first finishes a
+management frame under way (section 6). A frame being sent is cut off by
+TX_EN falling, without TX_ER, a request in execution is abandoned without a
+reply, LAST and the stored reply are cleared, and the MAC and IP addresses
+return to their reset values. The first frame that arrives after the receive
+domain has left reset is received and answered as usual.
 
 3 Register Bus
 ==============
@@ -503,12 +506,14 @@ any other value                    executes nothing, answers out of sequence
 
 A status request is answered whatever its identifier, executes nothing and
 changes neither LAST nor the stored reply. Its reply carries LAST, which
-reads 0 while no identifier is stored, and the stored flag. A control reset clears LAST and the stored reply.
+reads 0 while no identifier is stored, and the stored flag.
 
-These rules make every request execute at most once over a network that
-loses, duplicates and reorders datagrams. A late copy of an older request
-has an identifier below LAST and is refused, where a rule that only compared
-with LAST would execute it again. The host follows the rules below.
+Between control resets, these rules make every request execute at most once
+over a network that loses, duplicates and reorders datagrams. A late copy of
+an older request has an identifier below LAST and is refused, where a rule
+that only compared with LAST would execute it again. A control reset clears
+LAST and the stored reply, so a copy of a request sent before it that
+arrives after it is executed again. The host follows the rules below.
 
 =============================== ===========================================
 Rule                            Value
@@ -666,11 +671,15 @@ Address Name                Access Reset         Content
 32'h084 ETH_STATUS          R      see text      [0] receive clock present, [1] MAC
                                                  built (1), [2] phy_reset_n, [3]
                                                  receive domain in reset
-32'h085 MDIO                RW     0             see below
-32'h088 RX_FRAMES           C      0             frames passed to the protocol engine
+32'h085 MDIO                RW     see text      see below
+32'h088 RX_FRAMES           C      0             frames passed to the protocol
+                                                 engine, a read inside a request may
+                                                 or may not include that request
 32'h089 RX_FCS_ERRORS       C      0             frames with a wrong FCS
 32'h08A TX_FRAMES           C      0             frames sent
-32'h08B REQUESTS            C      0             requests executed
+32'h08B REQUESTS            C      0             requests executed, a read inside a
+                                                 request may or may not include that
+                                                 request
 32'h08C DUPLICATES          C      0             requests answered from the stored
                                                  reply
 32'h08D OUT_OF_SEQUENCE     C      0             requests refused as out of sequence
@@ -682,10 +691,11 @@ Address Name                Access Reset         Content
 32'h092 RX_OVERSIZE         C      0             frames above 1518 bytes
 32'h093 RX_OVERFLOWS        C      0             frames dropped for lack of FIFO room
 32'h094 RX_ADDRESS_DROPS    C      0             frames to another MAC address, or
-                                                 broadcast and not ARP
+                                                 broadcast and not an ARP request
 32'h095 RX_PROTOCOL_DROPS   C      0             frames of an unsupported EtherType,
                                                  ARP operation, IP protocol or ICMP
-                                                 type
+                                                 type, and ARP requests for another
+                                                 IP address
 32'h096 RX_IP_ERRORS        C      0             IPv4, ICMP or UDP header errors
 32'h097 RX_IP_ADDRESS_DROPS C      0             IPv4 to another address
 32'h098 RX_PORT_DROPS       C      0             UDP to another port
@@ -694,14 +704,16 @@ Address Name                Access Reset         Content
 32'h09B ETH_RX_RESETS       C      0             receive resets by ETH_RX_RESET
 ======= =================== ====== ============= ===================================
 
-A write to MAC_HIGH, MAC_LOW or IP_ADDRESS takes effect for the frames that
-arrive after the reply to that request has been sent. The reply itself still
-carries the old address.
+A write to MAC_HIGH, MAC_LOW or IP_ADDRESS takes effect for every frame that
+the protocol engine takes after the reply has been sent, frames waiting in
+the frame FIFO included. The reply itself still carries the old address.
 
 A write to MDIO starts a management transaction with the fields below, and
 is refused with BUSY while a transaction runs. A read returns [31] busy,
 [30] read data valid, set when a read completes and cleared when the next
-read starts, and [15:0] the data of the last completed read.
+read starts, and [15:0] the data of the last completed read. After a control
+reset, read data valid reads 0, and busy reads 1 until a transaction under
+way has ended (section 6).
 
 ======= ============ ===================================================
 Bits    Field        Value
@@ -910,6 +922,12 @@ requests from two hosts                handled one after the other in arrival or
                                        under the identifier rule of section 4.2
 MAC or IP address write                applied after the reply to its request
 MDIO write while a transaction runs    BUSY, the running transaction goes on
+control reset while an MDIO            the frame is finished on the bus, so none is
+transaction runs                       ever cut short. MDIO reads busy until it has
+                                       ended, an MDIO write meanwhile is answered
+                                       BUSY, and the read data of such a frame is
+                                       discarded, with read data valid at 0. The
+                                       next command starts with its full preamble.
 ETH_RX_RESET write                     answered first, then the receive reset of
                                        section 2.3.4
 ETH_RX_RESET write while a receive     the other CONTROL bits are written, and no
