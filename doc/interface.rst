@@ -744,7 +744,12 @@ Address           Name                   Access Reset Domain    Content
                                                                 invalidated by a CRC failure
 32'h1030 + r      CANDIDATE_OVERFLOWS    C      0     algorithm region r events with more than 12
                                                                 eligible candidates
-32'h1034          REGION_SCHEDULE_ERRORS C      0     algorithm regionizer schedule errors
+32'h1034          REGION_SCHEDULE_ERRORS C      0     algorithm due steps of the regionizer, six
+                                                                slots and the trailer per event,
+                                                                at which any lane FIFO entry was
+                                                                missing or out of order, so a word
+                                                                domain in reset adds one at each
+                                                                due step
 32'h1035          ALGO_PHASE_ERRORS      C      0     algorithm phase errors of the algorithm
                                                                 phase counter
 32'h1200 + e      WEIGHT_TABLE           W      none  algorithm [8:0] entry e (0 to 511) of the
@@ -782,7 +787,8 @@ Offset      Name            Access Reset Content
                                          LOCK(n) or b of ALIGNED(b), 0 in CENTRE
 12'h001     LANE_TAP        R      0     [6:0] input delay tap
 12'h002     LANE_OFFSET     R      0     [31:0] bit offset locked to, −8 to 11,
-                                         two's complement
+                                         two's complement, valid only while
+                                         LANE_STATE shows ALIGNED
 12'h003     LANE_LAST       R      0     [7:0] tag and [15:8] status byte of the
                                          last frame judged good (a CENTRE frame
                                          is not judged), 0 after a lane reset
@@ -842,8 +848,7 @@ A capture is armed by writing 1 to SPY bit 0. From the next nominal frame
 start (word phase 0 for an input lane) the lane records 32 consecutive frames
 and then clears SPY busy. Frame f is held in words 16f to 16f + 15 of the spy
 memory, laid out as below. An input lane records the frame as assembled at
-its current bit offset, good or not, and word 14 holds the tag of the word
-domain at the lane's own frame start. A replay or a capture starts only at a
+its current bit offset, good or not. A replay or a capture starts only at a
 word phase 0 that the phase counter reaches by counting, never at one that it
 is loaded with.
 
@@ -856,7 +861,12 @@ Word of the frame Bits  Content
 13                14    input lane: lane used for the event
 13                4:0   input lane: bit offset of the frame, −8 to 11,
                         two's complement
-14                7:0   board event tag of the word domain
+14                7:0   board event tag of the word domain,
+                        for an input lane at the lane's own
+                        frame start, for an output lane at
+                        the output frame start, which is the
+                        tag of the event after the one the
+                        frame carries
 15                31:0  0
 ================= ===== =====================================
 
@@ -911,7 +921,11 @@ counter clear and increments           an increment made before the clear sweep
                                        is counted, and reads wait for the sweep
 MARKER_DELAY write while events run    applied from the next marker, after which
                                        every phase counter counts a phase error and
-                                       the event in flight goes out idle
+                                       the event in flight goes out idle. After a
+                                       raise, the events until the lanes realign
+                                       go out with every lane masked, so without
+                                       input data, the first of them up to the
+                                       added delay late.
 CONTROL_RESET write                    answered first, with the reset 4096 control
                                        cycles later
 two requests on the bus                not possible, since the bus takes one access
@@ -965,13 +979,15 @@ algorithm  The algorithm page and the weight window answer RESET. The
            algorithm counters are cleared, and the weight unit resets its
            busy flag and active bank.
 word w     Its input lanes, output lanes and word page answer RESET. Its
-           counters are cleared and PLAYBACK returns to 0. Its lanes restart
-           in SCAN(0). Memory contents are kept.
+           counters are cleared and PLAYBACK returns to 0. A capture in
+           progress ends, and SPY then reads 0. Its lanes restart in
+           SCAN(0). Memory contents are kept.
 lane L     Lane L answers RESET except for its counters, which keep
-           counting. Its PLAYBACK enable is cleared. Other lanes are not
-           disturbed.
+           counting. Its PLAYBACK enable is cleared. A capture in progress
+           ends, and SPY then reads 0. Other lanes are not disturbed.
 clock loss Every machine-derived domain is held, its pages answer RESET at
-           once and STATUS bit 4 is set. CLOCK_LOSSES counts the loss. After
+           once and STATUS bit 4 is set. CLOCK_LOSSES counts the loss. A
+           capture in progress on any lane ends, and SPY then reads 0. After
            the release every counter of those domains reads 0.
 ========== =================================================================
 
