@@ -604,6 +604,16 @@ Output frame start                     word       196          210
 Last output word                       word       303          317
 ====================================== ========== ============ ============
 
+At the pins, the nominal input frame start lies 28 to 32 bits
+(58.3 to 66.7 ns) after the machine clock edge at which the event clock
+samples the marker, and each cycle of MARKER_DELAY adds 12 bits. With
+MARKER_DELAY at 0, the marker toggle changes 24 bits after that edge, the
+word phase counter loads on the third word clock edge that takes the toggle,
+and the deserializer delivers at word phase 0 the four bits taken in the
+word cycle before. The distance is therefore 30 bits when the word clock
+rises 2 bits after machine clock edges, and 28 or 32 bits when it rises on
+them, as the word clock edge that meets the toggle takes it or not.
+
 The grade 8 slots are 27 cycles each. The grade 7 slots are 22, 23, 22 and 23
 cycles, always starting with 22. The engine accepts a region every 22 cycles
 on both grades. Region 0 never starts before every lane's CRC status for the
@@ -616,27 +626,35 @@ event is final in the algorithm domain.
 ----------
 
 Latency runs from the first input word of an event at the pins to its last
-output word at the pins. The worst case is a lane at skew 0, whose first word
-starts the clock, with every other lane as late as the window allows. The
-budget is derived stage by stage below, with word cycles of 8.33 ns and
-algorithm cycles of 8.33 ns (grade 8) or 10 ns (grade 7).
+output word at the pins. The worst case is a lane at offset −8, the earliest
+that a receiver takes (section 4.5), whose first word starts the clock, with
+every other lane as late as the window allows and the last output word on a
+lane whose word domain runs its phase counter up to 6 bits behind that of
+the first lane (pins and clocks document, section 13.2). The budget is
+derived stage by stage below, with bits of 2.083 ns, word cycles of 8.33 ns
+and algorithm cycles of 8.33 ns (grade 8) or 10 ns (grade 7). Each row is
+rounded to 0.1 ns, and the totals are computed from the exact values.
 
-=============================================== ============ ============
-Stage                                           Grade 8 ns   Grade 7 ns
-=============================================== ============ ============
-Input frame at skew 0, to its last CRC bit      900          900
-Latest lane in the 25 ns window                 23           23
-CRC, trailer crossing, region 0 start           68           87
-Region 0 start to region 3 start                675          670
-Region 3 engine and sort, 60 cycles             500          600
-Crossing to the word clock, two word cycles     67           67
-Rounding up to a word cycle                     0            3
-Output slot 4 start to frame end                300          300
-Input deserializer and output serializer        25           25
-Total                                           2558         2675
-=============================================== ============ ============
+================================================= ========================== ======= =======
+Stage                                             Arithmetic                 Grade 8 Grade 7
+                                                                             ns      ns
+================================================= ========================== ======= =======
+First word at offset −8, to the nominal start     8 bits                     16.7    16.7
+Input frame at offset 0, to its last CRC bit      108 word cycles            900.0   900.0
+Latest lane in the window, offset 11              11 bits                    22.9    22.9
+CRC, trailer crossing, region 0 start             phase 119 or 101, less     68.8    87.1
+                                                  the two rows above
+Region 0 start to region 3 start                  81 or 67 algorithm cycles  675.0   670.0
+Region 3 engine and sort                          60 algorithm cycles        500.0   600.0
+Crossing to the word clock, two word cycles early 8 word cycles              66.7    66.7
+Rounding up to a word cycle                       196.0 to 196, 209.6 to 210 0.0     3.3
+Output slot 4 start to frame end                  36 word cycles             300.0   300.0
+Input deserializer and output serializer          12 bits                    25.0    25.0
+Last output lane in another word domain           6 bits                     12.5    12.5
+Total                                                                        2587.5  2704.2
+================================================= ========================== ======= =======
 
-Region 0 starts at algorithm phase 119 (992 ns) on grade 8 and 101
+Region 0 starts at algorithm phase 119 (991.7 ns) on grade 8 and 101
 (1010 ns) on grade 7. Every lane FIFO entry is popped at least 50 ns after
 the start of the word cycle in which a skew-11 frame completes it. For the
 trailer that cycle is word cycle 110, so the pop falls at algorithm phase 116
@@ -646,14 +664,27 @@ meet, because the FIFOs sit beside their lanes on the die edges. The trailer
 is therefore popped, checked and applied in the three cycles before region 0.
 Region 3's payload must be in its buffer, crossed and
 two word cycles early when slot 4 begins 72 word cycles into the frame. On
-grade 8 that is 260 algorithm cycles plus 67 ns, less 600 ns, which is word
-phase 196.0. On grade 7 it is 2280 ns plus 67 ns, less 600 ns, which is word
-phase 209.7, rounded up to 210. The last output word therefore ends
+grade 8 that is 260 algorithm cycles plus 66.7 ns, less 600 ns, which is word
+phase 196.0. On grade 7 it is 2280 ns plus 66.7 ns, less 600 ns, which is
+word phase 209.6, rounded up to 210. The last output word therefore ends
 (196 + 108) or (210 + 108) word cycles after the nominal frame start, plus
-the I/O pipelines. Against the 2.8 µs ceiling, the margin is 242 ns on grade
-8 and 125 ns on grade 7. The figures include no PCB, cable or pad delay,
+the I/O pipelines.
+
+Against the 2.8 µs ceiling, the margin is 212.5 ns on grade 8 and 95.8 ns on
+grade 7. A first word at offset 0 in the domain of the last output lane gives
+2558.3 ns and 2675.0 ns. The figures include no PCB, cable or pad delay,
 which belong to the next layer's budget, and no pad buffer delay, which is a
-few nanoseconds.
+few nanoseconds. The ceiling does not cover the events that follow a raise
+of MARKER_DELAY until the lanes realign, which go out without input data,
+the first of them up to the added delay (at most 875 ns) late (interface
+section 6).
+
+In the primitive models of the benches, the deserializer and the serializer
+take 4.5 and 6 bits, 21.9 ns together, against the 25 ns allowed. The
+top-level bench starts the clock at the earliest frame present, also one
+outside the window that no receiver takes, with the machine clock wandering
+by ±1000 ppm. Its worst figures, 2579.5 ns on grade 8 and 2695.4 ns on grade
+7, come from frames at offsets −11 and −10 and lie within the budget.
 
 8.2 Rates
 ---------
