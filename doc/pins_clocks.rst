@@ -219,12 +219,18 @@ offset and does not stop it.
 4.1 Domain Resets
 -----------------
 
-Every reset is active high and is used synchronously by its domain. The
-control domain computes a hold level for each domain and lane, and a
-synchronizer in the destination clock asserts the reset at once and
-releases it on the third clean edge. A domain whose clock has stopped, as in
-a clock loss, is therefore already in reset on its first edge back. The
-resets and their hold conditions are listed below.
+Every reset is active high. The control domain computes a hold level for
+each domain and lane, and a synchronizer in the destination clock asserts
+the reset at once and releases it on the third clean edge. Every local copy
+of a domain reset, the two-flop copies beside the units and the
+transmitter's and the receiver's own included, is asserted at once with its
+domain reset, without a clock edge, and released on clock edges. A domain
+whose clock has stopped, as in a clock loss, is therefore in reset on its
+first edge back. The domain logic uses its reset synchronously, except the
+transmitter's output register, which is cleared at once too, so every output
+line is at 0 from a clock loss until the first frame after it. A register
+bridge's ready flag falls at once with its domain reset, so a stopped domain
+reads as not ready. The resets and their hold conditions are listed below.
 
 ================= ============= ====================================================
 Reset             Clock         Held while
@@ -314,21 +320,23 @@ and the start-up sequence. The toggle is used because a PLL keeps running
 without its reference and LOCK holds its last value. The loss pulse is
 counted by the register block. A gap shorter than 64 control cycles is not a
 loss. It shifts the next markers against the free-running event clock,
-and every phase counter reloads once with a phase error.
+and every phase counter reloads once with a phase error. A marker held high
+across the gap is taken once, on its rising edge, so it gives one tag step
+and one marker toggle.
 
 7 Event Marker and Tag
 ======================
 
-The event clock samples the marker pin once per cycle. A countdown then
-delays it by ``marker_delay`` cycles, 0 to 35, an event-domain register
-value clamped at 35. Each delayed marker increments the 8-bit tag, which
-leaves reset at 8'hFF, and flips ``marker_toggle``. ``marker_tag`` carries
-the tag of the latest marker and is stable for 36 machine cycles after the
-toggle. The marker is taken by the input register of its own pad behind a
-DELAYF fixed at 120 taps, on the event clock from PLL_R. Both paths are
-dedicated but for PLL_R's short feedback net, which routes the same on every
-seed, so the sampling point against the pins does not move. Its budget is
-given in section 13.
+The event clock samples the marker pin once per cycle, and the rising edge
+of the sampled marker starts a countdown that delays it by ``marker_delay``
+cycles, 0 to 35, an event-domain register value clamped at 35. Each delayed
+marker increments the 8-bit tag, which leaves reset at 8'hFF, and flips
+``marker_toggle``. ``marker_tag`` carries the tag of the latest marker and
+is stable for 36 machine cycles after the toggle. The marker is taken by the
+input register of its own pad behind a DELAYF fixed at 120 taps, on the
+event clock from PLL_R. Both paths are dedicated but for PLL_R's short
+feedback net, which routes the same on every seed, so the sampling point
+against the pins does not move. Its budget is given in section 13.
 
 8 Event Phase Counter
 =====================

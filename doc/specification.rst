@@ -202,7 +202,8 @@ Bit    Field            Meaning
 ====== ================ ======================================================
 
 An idle frame has the idle bit set, every other status bit clear, null
-candidates in every slot and a correct CRC.
+candidates in every slot and a correct CRC. The tag of an idle frame may
+take any value.
 
 4.4 Output Ordering
 -------------------
@@ -308,8 +309,8 @@ The framing does not restart while the phase counter runs. A restart cuts a
 frame short and moves the frame boundaries, which a receiver at the next
 layer takes for a lost lane and realigns after, in up to 24 frames for a
 receiver of section 4.5. A counter that reloads on a phase error (section
-7.2) moves the frame boundaries with it and cuts the frame in flight, whose
-event is invalid already. A word domain reset and a clock loss (sections 9.1
+7.2) moves the frame boundaries with it, and the frame that spans the new
+boundary is cut there. A word domain reset and a clock loss (sections 9.1
 and 9.4) stop the framing, which then starts again as after a reset of the
 image.
 
@@ -565,10 +566,14 @@ machine clock on every placement (pins and clocks document, section 13).
 -----------------------------------
 
 The event marker is high for one machine cycle at the first bunch crossing
-of every slice event. The event domain samples it and delays it by the
-MARKER_DELAY register (0 to 35 machine cycles). The board event tag is an
-8-bit counter in the event domain that leaves reset at 8'hFF and increments
-on every delayed marker, so the first event after a reset has tag 8'h00.
+of every slice event. The event domain samples it, takes it once per event
+on its rising edge and delays it by the MARKER_DELAY register (0 to 35
+machine cycles). A marker held high over several event clock cycles, as
+across a short machine clock gap, therefore gives one tag step, one marker
+toggle and at most one reload of each phase counter. The board event tag is
+an 8-bit counter in the event domain that leaves reset at 8'hFF and
+increments on every delayed marker, so the first event after a reset has tag
+8'h00.
 
 Each of the word and algorithm domains keeps an event phase counter that
 runs over one event: 108 cycles in the word domains and on grade 8, 90 cycles
@@ -576,10 +581,11 @@ in the algorithm domain on grade 7. A counter is loaded by the first crossed
 marker after its domain's reset and then runs freely. Every later crossed
 marker is compared with the counter. An error of one cycle either way is
 accepted and left alone. A larger error reloads the counter, counts a phase
-error and marks the event in flight invalid. Re-loading on every marker is
-not allowed, because a marker that falls on a sampling edge would then
-stretch or cut an event by one cycle, and output frames have no spare cycle
-to absorb it.
+error and marks the event in flight invalid. An input frame in flight at a
+reload may be judged at its old position, judged bad or not judged.
+Re-loading on every marker is not allowed, because a marker that falls on a
+sampling edge would then stretch or cut an event by one cycle, and output
+frames have no spare cycle to absorb it.
 
 7.3 Schedule
 ------------
@@ -728,7 +734,8 @@ event        Tag counter to 8'hFF and MARKER_DELAY to 0. Markers stop
              by the crossing uncertainty and unlock it. Events in flight are
              sent. The first marker after the release has tag 8'h00.
 algorithm    Regionizer, engine, sorter and the write side of the output
-             buffers. Events whose regions were in flight go out idle.
+             buffers. Events whose regions were in flight go out idle, or
+             as in section 9.3 where their header has already been sent.
 word (bank)  The bank's receivers and transmitters. Their lanes go to SCAN(0),
              and their output lanes send no frame until the next marker and
              then idle frames (section 4.7).
@@ -748,7 +755,9 @@ Every event carries a valid bit from the receivers to the transmitters. An
 event is invalid when any domain on its path was in reset, or had not yet
 seen its first crossed marker, while the event was in that domain, or when a
 phase error was counted during it. An invalid event goes out as an idle
-frame on every output lane. Masked lanes do not invalidate an event.
+frame on every output lane. Masked lanes do not invalidate an event. An
+event whose lane FIFO transfers were refused goes out with those lanes
+masked.
 
 9.3 Missing Candidates
 ----------------------
