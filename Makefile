@@ -24,14 +24,14 @@ else
 endif
 
 .PHONY: pnr-summary all test cmodel model-test cases-check model unit unit-regionizer unit-engine unit-sort \
-        control-bench clock-benches lint check-lpf \
+        control-bench clock-benches lint lint-check check-lpf \
         synth pack pnr bitstream mutants release clean
 
 all: cmodel
 
 # ---------------------------------------------------------------- continuous integration
-TEST_STAGES := model-test cases-check lint check-lpf clock-benches control-bench unit unit-eth \
-               unit-lane-rx-mem tb-short tb-coverage four-state synth pack mutants
+TEST_STAGES := model-test cases-check lint lint-check check-lpf clock-benches control-bench unit \
+               unit-eth unit-lane-rx-mem tb-short tb-coverage four-state synth pack mutants
 
 test: $(TEST_STAGES)
 	@echo "stages: $(words $(TEST_STAGES)) passed, 0 failed"
@@ -84,6 +84,10 @@ lint:
 	    test -f $(B)/lint.log || { echo "lint: no log"; exit 1; }; \
 	    grep -q "^%Error" $(B)/lint.log; found=$$?; \
 	    test $$found -eq 1 || { echo "lint: errors, or the log cannot be read"; exit 1; }
+
+# the lint recipe on a copy with a planted syntax error and no build folder
+lint-check:
+	tools/lint_check.sh
 
 check-lpf:
 	python3 tools/check_lpf.py --lpf $(LPF) --top rtl/top/pfcorr_top.v
