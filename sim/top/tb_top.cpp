@@ -321,6 +321,15 @@ bool readMisses(const std::string& path, int grade, std::vector<Miss>& misses,
     return true;
 }
 
+// Verilator prints $error and $warning as %Error and %Warning lines but
+// counts only the errors, and the design's own checks print ERROR lines.
+// Any of them fails the run.
+static bool designMessage(const std::string& line)
+{
+    return line.find("%Error") != std::string::npos ||
+           line.find("%Warning") != std::string::npos || line.compare(0, 6, "ERROR ") == 0;
+}
+
 int runShort(const Arguments& arguments, const char* self)
 {
     std::vector<std::string> cases;
@@ -484,6 +493,7 @@ int runShort(const Arguments& arguments, const char* self)
         std::string counts;
         std::string latency;
         std::vector<std::string> failures;
+        std::vector<std::string> messages;
         while (std::getline(log, line)) {
             long a = 0, b = 0;
             if (std::sscanf(line.c_str(), "%ld passed, %ld failed", &a, &b) == 2) {
@@ -511,17 +521,21 @@ int runShort(const Arguments& arguments, const char* self)
             }
             if (line.compare(0, 5, "FAIL ") == 0)
                 failures.push_back(line.substr(5));
+            if (designMessage(line))
+                messages.push_back(line);
         }
         // the verdict line names the run and is not a failure of its own
         if (!failures.empty() &&
             (failures.back() == job.name || failures.back() == job.name + ".evt"))
             failures.pop_back();
+        for (const std::string& message : messages)
+            failures.push_back("design printed: " + message);
 
         std::vector<const Miss*> listed;
         for (const Miss& miss : misses)
             if (miss.run == job.name)
                 listed.push_back(&miss);
-        bool good = job.status == 0;
+        bool good = job.status == 0 && messages.empty();
         std::string verdict = good ? "PASS" : "FAIL";
         std::vector<std::string> notes;
 
