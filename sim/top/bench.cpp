@@ -387,6 +387,9 @@ std::vector<pf::EventResult> Bench::runModel(const ModelPlan& modelPlan, bool sh
             }
             int bits = shifted ? shiftOf(bankOfLane(lane), event) : 0;
             view = receiver.step(streamFor(bits), event);
+            if (std::find(modelPlan.badEvents.begin(), modelPlan.badEvents.end(), event) !=
+                modelPlan.badEvents.end())
+                view.good = false;
         }
     }
 
@@ -871,8 +874,9 @@ void Bench::machineFall()
 {
     top_->machine_clk = 0;
     int64_t next = cycle_ + 1;
-    top_->event_marker = markerBase_ >= 0 && next >= markerBase_ &&
-                         (next - markerBase_) % kCyclesPerEvent == 0;
+    if (gapRequest_ == 0 || !gapHoldsMarker_)
+        top_->event_marker = markerBase_ >= 0 && next >= markerBase_ &&
+                             (next - markerBase_) % kCyclesPerEvent == 0;
 
     // A stopped machine clock stays low and the lanes go quiet with it.
     if (stopRequest_ > 0) {
@@ -882,6 +886,23 @@ void Bench::machineFall()
         top_->event_marker = 0;
         top_->rx_lane = 0;
     }
+
+    // Logic on the machine clock holds its outputs through a gap. The marker
+    // falls before the resumed edge, so the event clock takes it on the edge
+    // of its own cycle and on every edge of the gap.
+    if (gapRequest_ > 0) {
+        Tick period = cyclePeriod_.back();
+        stopBit_ = next * kBitsPerCycle;
+        nextRise_ += gapRequest_ * period;
+        if (gapHoldsMarker_)
+            markerFall_ = nextRise_ - period / 2;
+        gapRequest_ = 0;
+    }
+}
+
+uint32_t Bench::outputLines() const
+{
+    return top_->tx_lane;
 }
 
 // Instant j of cycle k lies half a bit after edge j: output bit 12k + j is
@@ -953,9 +974,13 @@ void Bench::checkPhase(int64_t bit)
         if (shiftKnown_[size_t(bank)]) {
             if (list.empty() || shift == list.back().bits)
                 continue;
-            fail(where + ": word phase 0 moved from " + std::to_string(list.back().bits) +
-                 " to " + std::to_string(shift) + " bits after the frames' nominal start " +
-                 "without a restart of the domain");
+            std::string move = where + ": word phase 0 moved from " +
+                               std::to_string(list.back().bits) + " to " + std::to_string(shift) +
+                               " bits after the frames' nominal start";
+            if (bit <= phaseMovesUntil_)
+                note(move + " in a reload");
+            else
+                fail(move + " without a restart of the domain");
             list.push_back({event, shift});
             shiftRevision_++;
             continue;
@@ -1017,6 +1042,8 @@ int64_t Bench::eventStartBit(int64_t event, int bank) const
 void Bench::captureBit(int64_t bit)
 {
     uint32_t pins = top_->tx_lane;
+    if (scenario_)
+        scenario_->outputBit(*this, bit, pins);
     for (int lane = 0; lane < pf::kOutputLanes; lane++) {
         std::vector<uint8_t>& history = window_[size_t(lane)];
         history.push_back(uint8_t((pins >> lane) & 1));
@@ -1307,14 +1334,16 @@ void Bench::rebuildExpectations()
         for (const Shift& entry : list)
             shifted = shifted || entry.bits != 0;
     if (!shifted && plan.restarts.empty() && plan.tagRestart < 0 && plan.swaps.empty() &&
-        plan.splices.empty()) {
+        plan.splices.empty() && plan.badEvents.empty()) {
         expectedFrames = fileExpected_;
         otherFrames = fileExpected_;
         runModel(plan, false, &views_);
         return;
     }
 
-    std::vector<pf::EventResult> results = runModel(plan, true, &views_);
+    ModelPlan received = plan;
+    received.badEvents.clear();
+    std::vector<pf::EventResult> results = runModel(received, true, &views_);
     expectedFrames.assign(results.size(), {});
     for (size_t event = 0; event < results.size(); event++)
         expectedFrames[event] = results[event].outputs;
@@ -1336,6 +1365,14 @@ void Bench::rebuildExpectations()
             expect[size_t(kept)][size_t(lane)].allowed |= kAllowOther;
             expect[size_t(kept)][size_t(lane)].boundary = true;
         }
+    }
+
+    // An event whose frames a gap cut may go out with every lane masked.
+    if (!plan.badEvents.empty()) {
+        std::vector<pf::EventResult> bad = runModel(plan, true, nullptr);
+        for (int64_t event : plan.badEvents)
+            if (event >= 0 && event < events())
+                otherFrames[size_t(event)] = bad[size_t(event)].outputs;
     }
 
     if (plan.tagRestart >= 0)
@@ -1467,10 +1504,14 @@ RunSummary Bench::run()
         verilatorNext = top_->eventsPending() ? Tick(top_->nextTimeSlot()) : INT64_MAX;
         Tick portNext = port_.next();
         Tick next = std::min({nextRise_, nextFall_, nextSlot_, controlNext_, portNext,
-                              verilatorNext});
+                              verilatorNext, markerFall_});
         now_ = next;
         context_->time(uint64_t(next));
 
+        if (markerFall_ == next) {
+            top_->event_marker = 0;
+            markerFall_ = INT64_MAX;
+        }
         if (nextSlot_ == next)
             bitInstant(slot_);
         if (nextFall_ == next) {

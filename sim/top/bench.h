@@ -250,6 +250,8 @@ struct ModelPlan {
     std::vector<LaneSplice> splices;
     int64_t tagRestart = -1;                          // event with tag 00
     std::vector<std::pair<int, pf::WeightTable>> swaps;  // extra swaps, by event
+    // events whose frames every lane receives bad, for the other frames only
+    std::vector<int64_t> badEvents;
 };
 
 // A lane read-back of LANE_STATE or LANE_OFFSET, judged at the end of the run
@@ -282,6 +284,17 @@ public:
     bool finishedRun() const { return runDone_; }
     int events() const { return int(input_.events.size()); }
     void stopMachineClock(int64_t ticks) { stopRequest_ = ticks; }
+    // After the next falling edge the machine clock stays low for whole
+    // cycles and then resumes on its grid. A held marker keeps its level
+    // through the gap and falls half a cycle before the clock resumes.
+    void gapMachineClock(int cycles, bool holdMarker)
+    {
+        gapRequest_ = cycles;
+        gapHoldsMarker_ = holdMarker;
+    }
+    // a word phase 0 that moves up to this bit is taken as a reload
+    void allowPhaseMoves(int64_t untilBit) { phaseMovesUntil_ = untilBit; }
+    uint32_t outputLines() const;
     bool clockStopped() const { return stopBit_ >= 0 && cycle_ * kBitsPerCycle < stopBit_; }
     int64_t machineCycle() const { return cycle_; }
     void fail(const std::string& message);
@@ -381,6 +394,10 @@ private:
     Tick nextSlot_ = 0;
     int slot_ = 0;
     int64_t stopRequest_ = 0;
+    int gapRequest_ = 0;
+    bool gapHoldsMarker_ = false;
+    Tick markerFall_ = INT64_MAX;
+    int64_t phaseMovesUntil_ = -1;
     int64_t markerBase_ = -1;
     int64_t streamBase_ = 0;
     bool startPending_ = false;
@@ -466,6 +483,13 @@ public:
     virtual void cycle(Bench& bench) { (void)bench; }
     // called on every falling edge of the control clock
     virtual void control(Bench& bench) { (void)bench; }
+    // called with the eight output lines at every output bit
+    virtual void outputBit(Bench& bench, int64_t bit, uint32_t lines)
+    {
+        (void)bench;
+        (void)bit;
+        (void)lines;
+    }
     // fills bench.plan and bench.expect from the records taken during the run
     virtual void expectations(Bench& bench);
     // checks on the compared frames, after the comparison

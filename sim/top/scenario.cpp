@@ -5,6 +5,7 @@
 #include "bench.h"
 
 #include <algorithm>
+#include <array>
 #include <cstdio>
 #include <functional>
 
@@ -541,6 +542,7 @@ struct ClockStop {
     int cycles;         // machine cycles after its marker
     int64_t ns;         // length of the stop
     bool lockProbe;     // the PLL LOCK outputs are watched through the stop
+    bool lineCheck;     // every output line stays 0 until its first frame
 };
 
 class ClockLossScenario : public Scenario {
@@ -578,10 +580,29 @@ public:
             anchor(bench);
     }
 
+    // The output lines are read bit by bit once the clock is back, and on
+    // every control edge of the stop while the domains are held.
+    void outputBit(Bench& bench, int64_t bit, uint32_t lines) override
+    {
+        (void)bench;
+        if (stop_.lineCheck && stopped_ && bit >= record_.assertBit)
+            lines_.push_back(lines);
+    }
+
     // While the reference is stopped the PLL model runs on and holds LOCK,
     // as the device does. Detection must come from the toggle monitor.
     void control(Bench& bench) override
     {
+        if (stop_.lineCheck && stopped_ && bench.clockStopped()) {
+            uint32_t running = 1;
+            if (!bench.probe("clock_reset", "running", running))
+                bench.fail(std::string(stop_.name) + ": clock_reset.running is not visible");
+            heldSeen_ = heldSeen_ || !running;
+            if (heldSeen_) {
+                heldSamples_++;
+                heldOnes_ |= bench.outputLines();
+            }
+        }
         if (!stop_.lockProbe || !stopped_ || detected_ || !bench.clockStopped())
             return;
         uint32_t ok = 0, lock = 0, clock = 0;
@@ -662,6 +683,9 @@ public:
                            "the algorithm clock running");
         }
 
+        if (stop_.lineCheck)
+            judgeLines(bench);
+
         // Between the release and the output of the tag 00 event the
         // transmitters send idle frames, never silence or candidates.
         int64_t from = releaseBit_ + 100;
@@ -707,6 +731,50 @@ public:
     }
 
 private:
+    // A transmitter holds its line at 0 from the loss until its first frame
+    // after the restart, the first edges of its clocks included.
+    void judgeLines(Bench& bench)
+    {
+        std::string name = stop_.name;
+        if (heldSamples_ == 0)
+            bench.fail(name + ": the output lines were never read while the domains were held");
+        for (int lane = 0; lane < pf::kOutputLanes; lane++) {
+            if (heldOnes_ >> lane & 1)
+                bench.fail(name + ": output lane " + std::to_string(lane) + " was at 1 while " +
+                           "the machine-derived domains were held in the stop");
+            const OutputFrame* first = nullptr;
+            for (const OutputFrame& frame : bench.framesOf(lane))
+                if (!first && frame.startBit >= record_.assertBit)
+                    first = &frame;
+            if (!first) {
+                bench.fail(name + ": output lane " + std::to_string(lane) + " sent no frame " +
+                           "after the restart");
+                continue;
+            }
+            int64_t end = first->startBit - record_.assertBit;
+            int ones = 0;
+            int64_t firstOne = -1;
+            for (int64_t index = 0; index < end && index < int64_t(lines_.size()); index++)
+                if (lines_[size_t(index)] >> lane & 1) {
+                    ones++;
+                    if (firstOne < 0)
+                        firstOne = index;
+                }
+            if (end > int64_t(lines_.size()))
+                bench.fail(name + ": output lane " + std::to_string(lane) + " was not read up " +
+                           "to its first frame after the restart");
+            if (ones)
+                bench.fail(name + ": output lane " + std::to_string(lane) + " carried " +
+                           std::to_string(ones) + " bits at 1 between the clock loss and its " +
+                           "first frame after the restart, the first " +
+                           std::to_string(firstOne * kMachinePeriod / kBitsPerCycle /
+                                          kTicksPerNs) + " ns after the clock returned");
+        }
+        bench.note(name + ": output lines read on " + std::to_string(heldSamples_) +
+                   " control edges of the stop and on " + std::to_string(lines_.size()) +
+                   " bits from the return");
+    }
+
     void poll(Bench& bench)
     {
         BusOp op;
@@ -778,6 +846,230 @@ private:
     int samples_ = 0;
     int detectionSamples_ = 0;
     int algoEdges_ = 0;
+
+    std::vector<uint32_t> lines_;    // from the first bit after the stop
+    bool heldSeen_ = false;
+    int heldSamples_ = 0;
+    uint32_t heldOnes_ = 0;
+};
+
+// ============================================================================
+// Short machine clock gaps
+// ============================================================================
+
+// The machine clock stays low for a few cycles, far below the 64 control
+// cycles of a loss, and resumes on its grid. The event clock runs on, so the
+// next marker comes late against it and every phase counter reloads once
+// with a phase error. Events in flight from the gap to the reload may go out
+// idle or cut, and every later event must match the model with its own tag,
+// on the lanes and in EVENT_TAG. The marker toggle must flip once per event.
+struct Gap {
+    const char* name;
+    int cycles;          // machine cycles after the marker's cycle
+    int length8;         // gap in machine cycles, grade 8
+    int length7;         // grade 7
+    bool holdMarker;     // the marker stays high through the gap
+};
+
+constexpr int kGapEvent = 26;
+
+// The counters reload at the word phase 0 that the first marker after the
+// gap starts.
+constexpr int64_t kReloadBits = kFrameOffsetBits + kFrameToPhaseZeroBits;
+
+class MachineGapScenario : public Scenario {
+public:
+    explicit MachineGapScenario(const Gap& gap) : gap_(gap) {}
+
+    const char* name() const override { return gap_.name; }
+    int revision() const override { return gapBit_ >= 0 ? 1 : 0; }
+    bool checksCounters() const override { return false; }
+    bool allowsFramingLoss() const override { return true; }
+
+    void cycle(Bench& bench) override
+    {
+        int64_t cycle = bench.machineCycle();
+        if (gapBit_ < 0 && cycle == bench.markerCycle(kGapEvent) + gap_.cycles) {
+            int length = bench.grade().number == 7 ? gap_.length7 : gap_.length8;
+            bench.gapMachineClock(length, gap_.holdMarker);
+            gapBit_ = (cycle + 1) * kBitsPerCycle;
+            bench.allowPhaseMoves(reloadBit(bench) + kEventBits);
+            bench.note(std::string(gap_.name) + ": machine clock gap of " +
+                       std::to_string(length) + " cycles after cycle " +
+                       std::to_string(gap_.cycles) + " of event " + std::to_string(kGapEvent) +
+                       (gap_.holdMarker ? ", marker held" : ""));
+        }
+
+        int64_t now = bench.bitNow();
+        for (size_t index = 0; index < kTagEvents.size(); index++)
+            if (!tagRead_[index] && now >= halfInto(bench, kTagEvents[index]) - kSubmitLead) {
+                tagRead_[index] = true;
+                readTag(bench, kTagEvents[index]);
+            }
+        if (!countersRead_ && now >= halfInto(bench, kGapEvent + 10) - kSubmitLead) {
+            countersRead_ = true;
+            readPhaseErrors(bench);
+        }
+
+        // half an event after each marker
+        int64_t since = cycle - bench.markerCycle(0) - kCyclesPerEvent / 2;
+        if (since >= 0 && since % kCyclesPerEvent == 0)
+            checkToggle(bench, since / kCyclesPerEvent);
+    }
+
+    void control(Bench& bench) override
+    {
+        uint32_t toggle = 0;
+        if (!bench.probe("clock_reset", "marker_toggle", toggle)) {
+            if (!toggleHidden_)
+                bench.fail(std::string(gap_.name) + ": clock_reset.marker_toggle is not visible");
+            toggleHidden_ = true;
+            return;
+        }
+        if (toggleSeen_ && toggle != lastToggle_)
+            flips_++;
+        lastToggle_ = toggle;
+        toggleSeen_ = true;
+    }
+
+    void expectations(Bench& bench) override
+    {
+        if (gapBit_ < 0) {
+            if (bench.finishedRun())
+                bench.fail(std::string(gap_.name) + ": the gap was not made");
+            return;
+        }
+        ResetRecord record;
+        record.assertBit = gapBit_;
+        record.releaseBit = reloadBit(bench);
+        // An event in flight from the gap to the reload may go out as the
+        // model's, idle or cut. One whose input frames the gap cut may also
+        // go out with every lane masked.
+        Life life = eventLife(bench.grade());
+        for (int64_t event = 0; event < bench.events(); event++) {
+            int64_t start = bench.eventStartBit(event);
+            bool touched = classify(start, life, record) != Overlap::Clear;
+            int64_t input = bench.inputStartBit(event);
+            bool cut = gapBit_ > input + receiveLife(bench.grade()).begin &&
+                       gapBit_ < input + kEventBits + 11;
+            if (cut)
+                bench.plan.badEvents.push_back(event);
+            for (Expectation& rule : bench.expect[size_t(event)]) {
+                if (touched) {
+                    rule.allowed |= kAllowIdle | kAllowAbsent | kAllowDamaged;
+                    rule.boundary = true;
+                }
+                if (cut)
+                    rule.allowed |= kAllowOther;
+                inFlight(rule, start, bench.grade(), record);
+            }
+        }
+    }
+
+    void judge(Bench& bench) override
+    {
+        std::string name = gap_.name;
+        int64_t first = kGapEvent + 2;
+        int matched = matchedEvents(bench, first);
+        int wanted = bench.events() - int(first);
+        bench.note(name + ": " + std::to_string(matched) + " of " + std::to_string(wanted) +
+                   " events from event " + std::to_string(first) + " match the model with " +
+                   "their own tags, marker toggle flipped " + std::to_string(flips_) + " times");
+        if (matched < wanted)
+            bench.fail(name + ": only " + std::to_string(matched) + " of " +
+                       std::to_string(wanted) + " events from event " + std::to_string(first) +
+                       " match the model with their own tags");
+        for (size_t index = 0; index < kTagEvents.size(); index++)
+            if (!tagJudged_[index])
+                bench.fail(name + ": EVENT_TAG was not read in event " +
+                           std::to_string(kTagEvents[index]));
+        if (!countersJudged_)
+            bench.fail(name + ": the phase error counters were not read");
+    }
+
+private:
+    static constexpr std::array<int, 3> kTagEvents = {kGapEvent - 2, kGapEvent + 2,
+                                                      kGapEvent + 6};
+
+    int64_t reloadBit(const Bench& bench) const
+    {
+        return bench.markerCycle(kGapEvent + 1) * kBitsPerCycle + kReloadBits;
+    }
+
+    // The read is served half an event after the marker, so the tag it
+    // returns belongs to that event.
+    void readTag(Bench& bench, int event)
+    {
+        BusOp op;
+        op.address = reg::kEventTag;
+        op.accessAtBit = halfInto(bench, event);
+        op.label = "event tag";
+        op.done = [this, &bench, event](const BusResult& result) {
+            std::string name = gap_.name;
+            size_t index = size_t(std::find(kTagEvents.begin(), kTagEvents.end(), event) -
+                                  kTagEvents.begin());
+            tagJudged_[index] = true;
+            int64_t marker = bench.markerCycle(event) * kBitsPerCycle;
+            int64_t next = bench.markerCycle(event + 1) * kBitsPerCycle;
+            if (result.error || result.requestBit < marker + 60 || result.answerBit > next) {
+                bench.fail(name + ": EVENT_TAG read in event " + std::to_string(event) +
+                           " failed or straddled a marker");
+                return;
+            }
+            if ((result.value & 0xFF) != uint32_t(event & 0xFF))
+                bench.fail(name + ": EVENT_TAG reads 8'h" + pf::hexWord(result.value & 0xFF, 2) +
+                           " half an event after the marker of event " + std::to_string(event) +
+                           ", expected 8'h" + pf::hexWord(uint32_t(event & 0xFF), 2));
+        };
+        bench.enqueue(std::move(op));
+    }
+
+    // every phase counter reloads once with a phase error
+    void readPhaseErrors(Bench& bench)
+    {
+        std::vector<std::pair<uint32_t, std::string>> counters = {
+            {reg::kAlgoCounter + reg::kPhaseCounter, "ALGO_PHASE_ERRORS"}};
+        for (int bank = 0; bank < kWordBanks; bank++)
+            counters.emplace_back(reg::kWordDomain + uint32_t(bank) * 0x100 + 1,
+                                  "WORD_PHASE_ERRORS of word domain " + std::to_string(bank));
+        for (size_t index = 0; index < counters.size(); index++) {
+            BusOp op;
+            op.address = counters[index].first;
+            op.label = counters[index].second;
+            bool last = index + 1 == counters.size();
+            std::string what = counters[index].second;
+            op.done = [this, &bench, what, last](const BusResult& result) {
+                countersJudged_ = countersJudged_ || last;
+                if (result.error || result.value != 1)
+                    bench.fail(std::string(gap_.name) + ": " + what + " reads " +
+                               (result.error ? "code " + std::to_string(result.value)
+                                             : std::to_string(result.value)) +
+                               " after the gap, expected 1");
+            };
+            bench.enqueue(std::move(op));
+        }
+    }
+
+    void checkToggle(Bench& bench, int64_t event)
+    {
+        int flips = flips_ - counted_;
+        counted_ = flips_;
+        if (flips != 1 && !toggleHidden_)
+            bench.fail(std::string(gap_.name) + ": the marker toggle flipped " +
+                       std::to_string(flips) + " times for event " + std::to_string(event));
+    }
+
+    Gap gap_;
+    int64_t gapBit_ = -1;
+    std::array<bool, 3> tagRead_{};
+    std::array<bool, 3> tagJudged_{};
+    bool countersRead_ = false;
+    bool countersJudged_ = false;
+    bool toggleHidden_ = false;
+    bool toggleSeen_ = false;
+    uint32_t lastToggle_ = 0;
+    int flips_ = 0;
+    int counted_ = 0;
 };
 
 // ============================================================================
@@ -1051,8 +1343,25 @@ private:
 // Registry
 // ============================================================================
 
-static const ClockStop kClockLoss     = {"clock_loss", kResetEvent, 18, 4000, false};
-static const ClockStop kClockLossLock = {"clock_loss_lock_held", 24, 9, 1500, true};
+static const ClockStop kClockLoss      = {"clock_loss", kResetEvent, 18, 4000, false, false};
+static const ClockStop kClockLossLock  = {"clock_loss_lock_held", 24, 9, 1500, true, false};
+// The domains are held about 560 ns after the stop, when event 25's output
+// frame is in slot 0 on grade 8 and in its sync word on grade 7. The
+// transmitters then hold ones, and a transmitter that sends its held state
+// on its first edges back shows it on the line.
+static const ClockStop kClockLossLines = {"clock_loss_lines", kResetEvent, 14, 25000, false,
+                                          true};
+
+// The marker is held through the gaps that follow its own cycle. The gap
+// with the marker low starts 3 cycles after the marker and lasts 2 cycles on
+// grade 8 and 4 on grade 7.
+static const Gap kGaps[] = {
+    {"marker_gap_2", 0, 2, 2, true},
+    {"marker_gap_3", 0, 3, 3, true},
+    {"marker_gap_5", 0, 5, 5, true},
+    {"marker_gap_10", 0, 10, 10, true},
+    {"machine_gap", 3, 2, 4, false},
+};
 
 std::vector<std::string> scenarioNames()
 {
@@ -1061,6 +1370,9 @@ std::vector<std::string> scenarioNames()
         "word_reset",    "lane_reset",  "clock_loss",      "clock_loss_lock_held",
         "weight_swap_race"};
     for (const std::string& name : ethernetScenarioNames())
+        names.push_back(name);
+    for (const char* name : {"clock_loss_lines", "marker_gap_2", "marker_gap_3", "marker_gap_5",
+                             "marker_gap_10", "machine_gap"})
         names.push_back(name);
     return names;
 }
@@ -1081,8 +1393,13 @@ std::unique_ptr<Scenario> makeScenario(const std::string& name)
         return std::make_unique<ClockLossScenario>(kClockLoss);
     if (name == "clock_loss_lock_held")
         return std::make_unique<ClockLossScenario>(kClockLossLock);
+    if (name == "clock_loss_lines")
+        return std::make_unique<ClockLossScenario>(kClockLossLines);
     if (name == "weight_swap_race")
         return std::make_unique<WeightSwapRaceScenario>();
+    for (const Gap& gap : kGaps)
+        if (name == gap.name)
+            return std::make_unique<MachineGapScenario>(gap);
     return makeEthernetScenario(name);
 }
 

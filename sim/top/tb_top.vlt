@@ -38,3 +38,9 @@ public_flat_rd -module "clock_reset" -var "lock"
 public_flat_rd -module "clock_reset" -var "running"
 public_flat_rd -module "clock_reset" -var "algo_clk"
 public_flat_rd -module "clock_monitor" -var "machine_ok"
+
+// ============================================================================
+// marker toggle, one flip per event
+// ============================================================================
+
+public_flat_rd -module "clock_reset" -var "marker_toggle"
