@@ -1697,6 +1697,349 @@ private:
     int revision_ = 0;
 };
 
+// ============================================================================
+// MDIO frame across a control reset
+// ============================================================================
+
+// A control reset takes effect 4096 control cycles after its CONTROL write,
+// and an MDIO command written in between is still on the bus when it comes.
+// The reset lands in the header, the turnaround and the data of a frame in
+// turn. The frame must be finished on the bus, MDIO must read busy until it
+// has ended, the read data of that frame is dropped, and a write while busy
+// is answered BUSY. The host then issues one more command, retrying on BUSY,
+// and the PHY must execute it. At the pins every frame must have 64 mdc
+// periods with 32 ones ahead of its start field, and the PHY must see
+// exactly the commands that were written.
+class MdioResetScenario : public EthernetScenario {
+public:
+    MdioResetScenario(const char* name, bool read) : EthernetScenario(name), read_(read) {}
+
+    // a control reset loses the lane reads in flight
+    bool readsLanes() const override { return false; }
+
+    void start(Bench& bench) override
+    {
+        eth::Host& host = bench.host();
+        bench.phy().rose = [this](Tick now, int bit) { rose(now, bit); };
+        for (size_t index = 0; index < kLandings.size(); index++) {
+            std::string where = kLandings[index].field;
+            script_.add("control reset in the " + where, [this, &bench, index]() {
+                arm(bench, index);
+            }, index == 0 ? afterEvent(bench, 4) : nullptr);
+            script_.add("command after the reset in the " + where, [this, &bench, index]() {
+                next(bench, index);
+            }, [this, index]() { return cases_[index].resetEnd >= 0; });
+        }
+        script_.add("counters", [&host]() { host.checkCounters("after the MDIO resets"); });
+    }
+
+    // The harness's own requests wait from each CONTROL write to its reset.
+    void control(Bench& bench) override
+    {
+        EthernetScenario::control(bench);
+        for (Case& item : cases_) {
+            if (item.due < 0 || item.resetEnd >= 0)
+                continue;
+            if (bench.controlResetEnd() < item.due) {
+                bench.holdBatches(true);
+                continue;
+            }
+            item.resetStart = bench.controlResetStart();
+            item.resetEnd = bench.controlResetEnd();
+            eth::Host& host = bench.host();
+            host.boardReset();
+            host.allowStray(item.resetEnd + kMicrosecond);
+        }
+    }
+
+    void judge(Bench& bench) override
+    {
+        EthernetScenario::judge(bench);
+        judgeFrames(bench);
+        for (size_t index = 0; index < kLandings.size(); index++)
+            judgeCase(bench, index);
+        judgeTransactions(bench);
+    }
+
+private:
+    // Where the reset must land, as mdc rises of the frame before it. The
+    // frame is timed for the middle of the field.
+    struct Landing {
+        const char* field;
+        int first;           // fewest rises before the reset
+        int last;            // most
+        int target;          // periods from the first rise to the reset
+    };
+    static constexpr std::array<Landing, 3> kLandings = {{{"header", 32, 45, 38},
+                                                          {"turnaround", 46, 47, 46},
+                                                          {"data", 48, 63, 55}}};
+    static constexpr int kPhy = 1;
+    static constexpr int kMdcCycles = 50;
+    static constexpr int kFrameBits = 64;
+    static constexpr int kPreambleBits = 32;
+
+    struct Command {
+        int operation;
+        int reg;
+        uint16_t data;
+    };
+
+    struct Poll {
+        Tick at;
+        uint32_t value;
+    };
+
+    struct Case {
+        Tick due = -1;
+        Tick resetStart = -1;
+        Tick resetEnd = -1;
+        std::vector<Poll> polls;
+        std::vector<Tick> busyWrites;    // writes answered BUSY
+        std::vector<Tick> takenWrites;   // writes answered OK
+        bool done = false;
+    };
+
+    struct Burst {
+        std::vector<Tick> rises;
+        std::vector<uint8_t> bits;
+    };
+
+    // the command cut by the reset and the one after it
+    Command cutCommand(size_t index) const
+    {
+        if (read_)
+            return {2, 2, 0};
+        return {1, 4, uint16_t(0x0DE0 + index)};
+    }
+
+    Command nextCommand(size_t index) const
+    {
+        if (read_)
+            return {2, 3, 0};
+        return {1, 9, uint16_t(0x0300 + index)};
+    }
+
+    static uint32_t commandWord(const Command& command)
+    {
+        return command.operation == 2 ? mdioRead(kPhy, command.reg)
+                                      : mdioWrite(kPhy, command.reg, command.data);
+    }
+
+    void rose(Tick now, int bit)
+    {
+        if (bursts_.empty() || now - bursts_.back().rises.back() > kMicrosecond)
+            bursts_.emplace_back();
+        bursts_.back().rises.push_back(now);
+        bursts_.back().bits.push_back(uint8_t(bit));
+    }
+
+    void arm(Bench& bench, size_t index)
+    {
+        send(bench, spec("control reset", {writeOp(reg::kControl, {0x80000000})}),
+             [this, &bench, index](const Exchange& exchange) {
+                 if (!executed(bench, exchange, {0}) || exchange.accesses.empty())
+                     return;
+                 Case& item = cases_[index];
+                 Tick period = kMdcCycles * bench.controlPeriod();
+                 item.due = exchange.accesses.back().end + 4096 * bench.controlPeriod();
+                 for (const Burst& burst : bursts_)
+                     if (lastCommand_ >= 0 && burst.rises.front() > lastCommand_) {
+                         measured_ = burst.rises.front() - lastCommand_;
+                         break;
+                     }
+                 Tick access = item.due - Tick(kLandings[index].target) * period - latency(bench);
+                 Command command = cutCommand(index);
+                 RequestSpec request = spec("MDIO command before the reset",
+                                            {writeOp(reg::kMdio, {commandWord(command)})});
+                 request.accessAtBit = bench.bitNow() +
+                                       (access - bench.now()) * kBitsPerCycle / kMachinePeriod;
+                 send(bench, request, [this, &bench, command](const Exchange& answer) {
+                     if (!executed(bench, answer, {0}) || answer.accesses.empty())
+                         return;
+                     commanded_.push_back(command);
+                     lastCommand_ = answer.accesses.front().end;
+                 });
+             });
+    }
+
+    // from the MDIO write's acknowledge to the first mdc rise of its frame,
+    // measured on the frames before
+    Tick latency(Bench& bench) const
+    {
+        if (measured_ >= 0)
+            return measured_;
+        return (kMdcCycles / 2 + 3) * bench.controlPeriod();
+    }
+
+    // Busy is read ahead of each write, and the write is sent again after a
+    // BUSY answer.
+    void next(Bench& bench, size_t index)
+    {
+        Command command = nextCommand(index);
+        send(bench, spec("MDIO poll and command after the reset",
+                         {readOp(reg::kMdio), writeOp(reg::kMdio, {commandWord(command)})}),
+             [this, &bench, index, command](const Exchange& exchange) {
+                 Case& item = cases_[index];
+                 const eth::Reply& reply = exchange.reply;
+                 if (!exchange.answered || reply.type != 8 || reply.result != 0 ||
+                     reply.results.size() != 2 || reply.results[0].code != 0 ||
+                     exchange.accesses.size() != 2 ||
+                     (reply.results[1].code != 0 && reply.results[1].code != eth::kCodeBusy)) {
+                     failure(bench, exchange.spec.label + ": not executed as a poll and a " +
+                                        "write answered OK or BUSY");
+                     return;
+                 }
+                 item.polls.push_back({exchange.accesses[0].end, word(exchange, 0)});
+                 Tick written = exchange.accesses[1].end;
+                 if (reply.results[1].code == eth::kCodeBusy) {
+                     item.busyWrites.push_back(written);
+                     if (item.busyWrites.size() > 200)
+                         failure(bench, "MDIO answers BUSY 200 times after the reset in the " +
+                                            std::string(kLandings[index].field));
+                     else
+                         next(bench, index);
+                     return;
+                 }
+                 item.takenWrites.push_back(written);
+                 commanded_.push_back(command);
+                 lastCommand_ = written;
+                 finish(bench, index, command, 0);
+             });
+    }
+
+    // MDIO is read until busy clears, and a read must then hold the PHY's
+    // register.
+    void finish(Bench& bench, size_t index, const Command& command, int polls)
+    {
+        send(bench, spec("MDIO poll", {readOp(reg::kMdio)}),
+             [this, &bench, index, command, polls](const Exchange& exchange) {
+                 if (!executed(bench, exchange, {0}) || exchange.accesses.empty())
+                     return;
+                 uint32_t value = word(exchange, 0);
+                 std::string where = std::string(kLandings[index].field);
+                 if (value >> 31) {
+                     if (polls > 200)
+                         failure(bench, "the command after the reset in the " + where +
+                                            " stays busy");
+                     else
+                         finish(bench, index, command, polls + 1);
+                     return;
+                 }
+                 cases_[index].done = true;
+                 uint16_t phy = bench.phy().registers[size_t(command.reg)];
+                 if (command.operation == 2 &&
+                     (!(value >> 30 & 1) || (value & 0xFFFF) != phy))
+                     failure(bench, "the read after the reset in the " + where + " gives MDIO " +
+                                        hex(value) + ", expected valid data " + hex(phy, 4));
+                 if (command.operation == 1 && phy != command.data)
+                     failure(bench, "the write after the reset in the " + where + " left PHY " +
+                                        "register " + std::to_string(command.reg) + " at " +
+                                        hex(phy, 4) + ", expected " + hex(command.data, 4));
+             });
+    }
+
+    // every frame on mdc and mdio whole
+    void judgeFrames(Bench& bench)
+    {
+        for (const Burst& burst : bursts_) {
+            std::string when = "MDIO frame from " +
+                               std::to_string(burst.rises.front() / kMicrosecond) + " us ";
+            int ones = 0;
+            while (ones < int(burst.bits.size()) && burst.bits[size_t(ones)])
+                ones++;
+            if (burst.rises.size() != size_t(kFrameBits))
+                failure(bench, when + "has " + std::to_string(burst.rises.size()) +
+                                   " mdc periods, expected 64");
+            if (ones != kPreambleBits || burst.bits.size() < size_t(kPreambleBits + 2) ||
+                burst.bits[size_t(kPreambleBits + 1)] != 1)
+                failure(bench, when + "has " + std::to_string(ones) + " ones ahead of its " +
+                                   "start field, expected 32 and then 01");
+        }
+        bench.note(std::string(name_) + ": " + std::to_string(bursts_.size()) +
+                   " MDIO frames at the pins, " + std::to_string(commanded_.size()) +
+                   " commands written, " + std::to_string(bench.phy().transactions.size()) +
+                   " transactions at the PHY");
+    }
+
+    // the reset fell in its field, and the register answered as the frame
+    // on the bus stood
+    void judgeCase(Bench& bench, size_t index)
+    {
+        const Case& item = cases_[index];
+        const Landing& landing = kLandings[index];
+        std::string where = std::string("the ") + landing.field;
+        if (item.resetStart < 0)
+            return;
+        Tick period = kMdcCycles * bench.controlPeriod();
+        const Burst* running = nullptr;
+        for (const Burst& burst : bursts_)
+            if (burst.rises.front() < item.resetStart &&
+                burst.rises.back() + period > item.resetStart)
+                running = &burst;
+        if (!running) {
+            failure(bench, "no MDIO frame ran when the control reset aimed at " + where +
+                               " took effect");
+            return;
+        }
+        int before = 0;
+        for (Tick rise : running->rises)
+            before += rise < item.resetStart;
+        bench.note(std::string(name_) + ": control reset after mdc rise " +
+                   std::to_string(before) + " of a frame of " +
+                   std::to_string(running->rises.size()));
+        if (before < landing.first || before > landing.last)
+            failure(bench, "the control reset came after mdc rise " + std::to_string(before) +
+                               " of the frame, not in " + where + ", the case tests nothing");
+
+        Tick end = running->rises.back();
+        for (const Poll& poll : item.polls) {
+            bool busy = poll.value >> 31;
+            if (poll.at < end && !busy)
+                failure(bench, "MDIO reads " + hex(poll.value) + " " +
+                                   std::to_string((end - poll.at) / 960) + " ns before the " +
+                                   "frame running at the reset in " + where + " ended, busy " +
+                                   "is clear");
+            if (read_ && !busy && (poll.value >> 30 & 1))
+                failure(bench, "MDIO reads " + hex(poll.value) + " after the reset in " + where +
+                                   ", the data of the frame it met is valid");
+        }
+        for (Tick written : item.takenWrites)
+            if (written < end)
+                failure(bench, "an MDIO write was taken " +
+                                   std::to_string((end - written) / 960) + " ns before the " +
+                                   "frame running at the reset in " + where + " ended");
+    }
+
+    // the PHY sees exactly the commands, in order
+    void judgeTransactions(Bench& bench)
+    {
+        const std::vector<eth::MdioTransaction>& seen = bench.phy().transactions;
+        if (seen.size() != commanded_.size())
+            failure(bench, "the PHY saw " + std::to_string(seen.size()) + " MDIO transactions, " +
+                               std::to_string(commanded_.size()) + " were commanded");
+        for (size_t index = 0; index < seen.size() && index < commanded_.size(); index++) {
+            const eth::MdioTransaction& got = seen[index];
+            const Command& want = commanded_[index];
+            if (got.operation != want.operation || got.phy != kPhy || got.reg != want.reg ||
+                (want.operation == 1 && got.data != want.data))
+                failure(bench, "PHY transaction " + std::to_string(index) + " is operation " +
+                                   std::to_string(got.operation) + " to PHY " +
+                                   std::to_string(got.phy) + " register " +
+                                   std::to_string(got.reg) + " data " + hex(got.data, 4) +
+                                   ", the command was operation " +
+                                   std::to_string(want.operation) + " register " +
+                                   std::to_string(want.reg) + " data " + hex(want.data, 4));
+        }
+    }
+
+    bool read_;
+    std::array<Case, 3> cases_;
+    std::vector<Command> commanded_;
+    std::vector<Burst> bursts_;
+    Tick measured_ = -1;
+    Tick lastCommand_ = -1;
+};
+
 } // namespace
 
 // ============================================================================
@@ -1706,7 +2049,8 @@ private:
 std::vector<std::string> ethernetScenarioNames()
 {
     return {"eth_arp_ping", "eth_registers", "eth_identifiers", "eth_bad_frames", "eth_rx_reset",
-            "eth_weights",  "eth_spy",       "eth_playback"};
+            "eth_weights",  "eth_spy",       "eth_playback",    "mdio_reset_read",
+            "mdio_reset_write"};
 }
 
 std::unique_ptr<Scenario> makeEthernetScenario(const std::string& name)
@@ -1729,6 +2073,10 @@ std::unique_ptr<Scenario> makeEthernetScenario(const std::string& name)
         return std::make_unique<PlaybackScenario>();
     if (name == "control_reset")
         return std::make_unique<ControlResetScenario>();
+    if (name == "mdio_reset_read")
+        return std::make_unique<MdioResetScenario>("mdio_reset_read", true);
+    if (name == "mdio_reset_write")
+        return std::make_unique<MdioResetScenario>("mdio_reset_write", false);
     return nullptr;
 }
 

@@ -516,8 +516,10 @@ MdioPhy::MdioPhy(int address) : address_(address)
 void MdioPhy::resolve()
 {
     bool master = pins_.mdioEnable && (*pins_.mdioEnable & 1);
-    if (master && drive_ >= 0 && fault)
+    bool both = master && drive_ >= 0;
+    if (both && !both_ && fault)
         fault("mdio driven by the master and the PHY at once");
+    both_ = both;
     uint8_t level = master ? (*pins_.mdioOut & 1) : drive_ >= 0 ? uint8_t(drive_) : 1;
     *pins_.mdio = level;
 }
@@ -551,6 +553,8 @@ void MdioPhy::afterEval(Tick now)
 // PHY address, 9 to 13 register, 14 and 15 turnaround, 16 to 31 data.
 void MdioPhy::risingEdge(Tick now, int bit)
 {
+    if (rose)
+        rose(now, bit);
     if (lastRise_ >= 0 && position_ >= 0) {
         periodSum_ += double(now - lastRise_);
         periods_++;

@@ -241,6 +241,8 @@ public:
     std::vector<MdioTransaction> transactions;
     std::array<uint16_t, 32> registers{};
     std::function<void(const std::string&)> fault;
+    // every rising edge of mdc outside a PHY reset, with the mdio level
+    std::function<void(Tick now, int bit)> rose;
     static std::array<uint16_t, 32> resetValues();
 
 private:
@@ -260,6 +262,7 @@ private:
     double periodSum_ = 0;
     int periods_ = 0;
     int drive_ = -1;             // -1 released, else the bit driven
+    bool both_ = false;          // master and PHY drive at once
 };
 
 } // namespace eth
