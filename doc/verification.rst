@@ -106,7 +106,9 @@ the word clock, read at the same instant through ``clock_reset.word_clk``. It
 then holds for every event until the domain starts again after a word reset
 or a clock loss. A shift that moves without a restart fails the run, and the
 expected frames then follow the new shift, so that the comparison still
-shows the other faults.
+shows the other faults. The reload after a short machine clock gap (section
+1.9) may move the shift until one event after the first marker behind the
+gap, and the moves are reported.
 
 Where a shift is not 0, the harness runs the model's receivers on each lane's
 stream as the design sees it, from the shift on, and compares the output with
@@ -136,8 +138,8 @@ section 4.7). The first frame of every lane must therefore start one event
 period ahead of event 0's frame, at the offset of the compared frames below,
 and be idle. No frame may start before it, and the framing may not restart
 from then on, except where a scenario of 1.9 resets the word domain or stops
-the machine clock. The level of the line before the first frame is not
-checked.
+the machine clock. The level of the line before the first frame is checked
+only after a clock loss, in clock_loss_lines (section 1.9).
 
 Frames are back to back, so each frame falls in the event period of exactly
 one event. Event n owns the frame that starts within half a frame of
@@ -282,9 +284,10 @@ first frame of every output lane          one event period ahead of event 0's
 frame position                            one offset for every compared frame
 output framing                            no sync field lost and no restart,
                                           except after a word or clock-loss
-                                          reset
+                                          reset or a machine clock gap
 design nominal frame start                one of the start-up positions of 1.3,
                                           moving only when its domain restarts
+                                          or reloads after a gap
 LANE_STATE and LANE_OFFSET of every lane  as the model's receiver, read from 24
                                           events before the end, and not before
                                           event 10, of every run of more than 34
@@ -292,7 +295,11 @@ LANE_STATE and LANE_OFFSET of every lane  as the model's receiver, read from 24
                                           event 12 in the Ethernet scenarios
                                           but eth_playback, from event 100
 latency of every matched event            below 2800 ns
-assertions in the RTL (``$error``)        none, counted without ending the run
+assertions and messages of the RTL        none. ``$error`` is counted without
+                                          ending the run, and the short targets
+                                          fail a run whose log holds a
+                                          ``%Error``, ``%Warning`` or ``ERROR``
+                                          line of the design
 REGION_SCHEDULE_ERRORS                    0
 SCHEDULE_ERRORS of every output lane      0
 ALGO_PHASE_ERRORS, WORD_PHASE_ERRORS      0
@@ -362,6 +369,14 @@ clock_loss_lock_held     machine clock stopped for 1.5 µs, a       as above
                          quarter event into event 24
 weight_swap_race         two table swaps, the first with table     ALGO_STATUS shows the swap
                          writes queued right behind it             busy, then done
+clock_loss_lines         machine clock stopped for 25 µs, 14       as clock_loss
+                         cycles into event 26
+marker_gap_2 to          machine clock low for 2, 3, 5 or 10 more  EVENT_TAG in events 24,
+marker_gap_10            cycles after event 26's marker cycle,     28 and 32, the phase
+                         with the marker held high                 error counters
+machine_gap              machine clock low for 2 more cycles       as above
+                         (grade 8) or 4 (grade 7) after cycle 3
+                         of event 26, with the marker low
 ======================== ========================================= =========================
 
 An event is held by a domain during a window of bits counted from its
@@ -459,6 +474,37 @@ and holds LOCK, as the device does, so the run fails unless every PLL's LOCK
 is still high when the toggle monitor reports the loss, and the algorithm
 clock kept running until then.
 
+clock_loss_lines stops the machine clock for 25 µs and reads every output
+line on every control clock edge of the stop once the machine-derived
+domains are held, and bit by bit from the clock's return to the lane's
+first frame after the restart. Every bit must be 0. The domains are held
+about 560 ns after the stop, when event 25's output frame is in slot 0 on
+grade 8 and in its sync word on grade 7, so the transmitters then hold
+ones. The rest is checked as in clock_loss.
+
+The marker_gap and machine_gap scenarios keep the machine clock low for a
+few whole cycles, far below the 64 control cycles of a loss, and let it
+resume on its grid. The lanes keep their level through the gap. In the
+marker_gap runs the gap follows the falling edge of the marker's cycle, and
+the marker stays high through it and falls half a cycle before the clock
+resumes, as logic on the machine clock leaves it. The event clock therefore
+samples it high on k + 1 edges for a gap of k cycles, and it must still be
+taken once. The event clock runs on, so every phase counter reloads once,
+at the first marker after the gap, with a phase error. The following must
+hold.
+
+* An event in flight from the gap to the word phase 0 of that marker goes
+  out as the model's, idle or cut. An event whose input frames the gap cut
+  may also go out as the model makes it with every lane masked.
+* Every event from event 28 on matches the model with its own tag on every
+  output lane.
+* EVENT_TAG, read half an event after the markers of events 24, 28 and 32,
+  holds the event's number.
+* ALGO_PHASE_ERRORS and the four WORD_PHASE_ERRORS read 1 half an event
+  after the marker of event 36.
+* ``clock_reset.marker_toggle``, read through VPI on every control clock
+  edge, flips once per event.
+
 The weight_swap_race scenario loads table B into the idle bank 1 before the
 markers start. 150 bits after the nominal frame start of event 28 its swap
 request reaches the bus, followed in the same request by a read of
@@ -489,44 +535,47 @@ sequence of steps, and a step starts when the host has nothing left in
 flight. Most steps end with a read of the Ethernet counters against the
 host's count.
 
-=============== ======================================================================
-Scenario        Steps and checks
-=============== ======================================================================
-eth_arp_ping    ARP requests from two stations, an ARP request for another address
-                and an ARP reply, which are dropped, echo requests of 56, 0, 31 and
-                1472 bytes, and ARP and echo requests back to back at the minimum
-                gap, each answered
-eth_registers   a multi-operation request with write and read-back of SCRATCH and
-                the identity, port, address and ETH_STATUS registers, a 256-word
-                block write and read-back of a playback memory, a request that stops
-                at an ADDRESS failure, a write to a read-only register, twelve kinds of
-                malformed request, changes of the IP and MAC address with frames to
-                the old ones, MDIO write, BUSY and read against the PHY, MDIO
-                operation 11, PHY_RESET, and a counter clear read in the same
-                request
-eth_identifiers a request, two copies of it with the same identifier, four
-                identifiers out of sequence, a status request, a reply the host
-                drops and gets again on its resend, a host that lost count, and a
-                malformed request that must not move LAST
-eth_bad_frames  one frame each with a wrong FCS, RX_ER, no start byte, 63 bytes,
-                1519 bytes, another MAC address, broadcast, another EtherType, a
-                wrong IP checksum, version, header length, total length, fragment
-                flag or offset, another IP address, IP protocol 6, a wrong ICMP
-                checksum, ICMP type 13, a wrong UDP length and another port, each
-                followed by a counter read; then one preamble byte, the largest
-                frame and padding after the IP packet, which pass, and three frames
-                of the largest size behind a long request, of which the third finds
-                no room in the FIFO
-eth_rx_reset    two receive resets, described below
-control_reset   one control reset, described below
-eth_weights     the table of ``tests/cases/weights_swap.hex`` written into the idle
-                bank from event 2, where it differs from the default, then swapped
-eth_spy         a capture of 32 frames on input lanes 0, 13, 8 and 22, one per word
-                domain, BUSY for the memory and a second arm, and the 2048 words
-                read back
-eth_playback    four events of every input lane's own stream in its playback
-                memory, and replay in all 24 lanes
-=============== ======================================================================
+================ ======================================================================
+Scenario         Steps and checks
+================ ======================================================================
+eth_arp_ping     ARP requests from two stations, an ARP request for another address
+                 and an ARP reply, which are dropped, echo requests of 56, 0, 31 and
+                 1472 bytes, and ARP and echo requests back to back at the minimum
+                 gap, each answered
+eth_registers    a multi-operation request with write and read-back of SCRATCH and
+                 the identity, port, address and ETH_STATUS registers, a 256-word
+                 block write and read-back of a playback memory, a request that stops
+                 at an ADDRESS failure, a write to a read-only register, twelve kinds of
+                 malformed request, changes of the IP and MAC address with frames to
+                 the old ones, MDIO write, BUSY and read against the PHY, MDIO
+                 operation 11, PHY_RESET, and a counter clear read in the same
+                 request
+eth_identifiers  a request, two copies of it with the same identifier, four
+                 identifiers out of sequence, a status request, a reply the host
+                 drops and gets again on its resend, a host that lost count, and a
+                 malformed request that must not move LAST
+eth_bad_frames   one frame each with a wrong FCS, RX_ER, no start byte, 63 bytes,
+                 1519 bytes, another MAC address, broadcast, another EtherType, a
+                 wrong IP checksum, version, header length, total length, fragment
+                 flag or offset, another IP address, IP protocol 6, a wrong ICMP
+                 checksum, ICMP type 13, a wrong UDP length and another port, each
+                 followed by a counter read; then one preamble byte, the largest
+                 frame and padding after the IP packet, which pass, and three frames
+                 of the largest size behind a long request, of which the third finds
+                 no room in the FIFO
+eth_rx_reset     two receive resets, described below
+control_reset    one control reset, described below
+eth_weights      the table of ``tests/cases/weights_swap.hex`` written into the idle
+                 bank from event 2, where it differs from the default, then swapped
+eth_spy          a capture of 32 frames on input lanes 0, 13, 8 and 22, one per word
+                 domain, BUSY for the memory and a second arm, and the 2048 words
+                 read back
+eth_playback     four events of every input lane's own stream in its playback
+                 memory, and replay in all 24 lanes
+mdio_reset_read  three control resets, each landing in the header, the turnaround or the
+                 data of an MDIO read frame, each followed by one more read
+mdio_reset_write the same with MDIO writes
+================ ======================================================================
 
 In eth_identifiers the board's stored reply must come back word for word,
 and the requests it answers from that reply, refuses or finds malformed
@@ -561,6 +610,28 @@ the reset address is answered, a status request shows the resent request as
 LAST, and every counter starts again from 0. A request refused with RESET at
 the bus port while the control domain is in reset cannot be seen over
 Ethernet, because the protocol engine is in reset with it.
+
+mdio_reset_read and mdio_reset_write write CONTROL bit 31 three times. After
+each write the host writes an MDIO command, a read of PHY register 2 or a
+write of register 4, timed so that the control reset falls after mdc rise
+38, 46 or 55 of its frame, in the PHY address, the turnaround or the data.
+The run fails when the reset falls outside that field. Once the reset has
+ended, the host reads MDIO and writes one more command, a read of register 3
+or a write of register 9, in one request, which it sends again while the
+write is answered BUSY, and then reads MDIO until busy clears. The harness's
+own requests wait from each CONTROL write to its reset. The following must
+hold.
+
+* Every frame on mdc and mdio has 64 mdc periods, with 32 ones ahead of its
+  start field.
+* MDIO reads busy until the last mdc rise of the frame that met the reset,
+  and no MDIO write is taken before it.
+* After a reset met a read, MDIO shows no valid read data until the next
+  read.
+* The command after the reset is executed. Its read returns the PHY's
+  register, or its write lands in it.
+* The PHY sees exactly the commands that were written, in order, with their
+  registers and write data.
 
 In eth_weights every event from the swap on must match the model with the
 new table, the swap must reach the bus between the two region 0 starts
@@ -692,7 +763,10 @@ and the bench's frame offset must then be chosen again.
 
 The host's RGMII data change exactly half-way between its clock edges and
 are taken 2 ns after the board's, so no setup or hold margin of the pins is
-tested. Those are budgeted in the pin and clock plan. The watched bus port
+tested. Those are budgeted in the pin and clock plan. The output pins are
+read on the bench's bit grid, which stops with the machine clock, so they
+are not read bit by bit during a stop or a gap. clock_loss_lines reads them
+on control clock edges during the stop instead. The watched bus port
 and ``clock_reset.control_rst`` are read through VPI for times and counts
 only, and every value the checks use comes back in a reply. The first
 request after a receive reset is timed from the documented 1024 + 256
