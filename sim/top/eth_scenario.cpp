@@ -1720,7 +1720,7 @@ public:
     void start(Bench& bench) override
     {
         eth::Host& host = bench.host();
-        bench.phy().rose = [this](Tick now, int bit) { rose(now, bit); };
+        bench.phy().rose = [this, &bench](Tick now, int bit) { rose(bench, now, bit); };
         for (size_t index = 0; index < kLandings.size(); index++) {
             std::string where = kLandings[index].field;
             script_.add("control reset in the " + where, [this, &bench, index]() {
@@ -1825,9 +1825,13 @@ private:
                                       : mdioWrite(kPhy, command.reg, command.data);
     }
 
-    void rose(Tick now, int bit)
+    // A frame ends after 64 rises, or earlier where mdc pauses for more
+    // than one and a half periods. Frames may follow back to back.
+    void rose(Bench& bench, Tick now, int bit)
     {
-        if (bursts_.empty() || now - bursts_.back().rises.back() > kMicrosecond)
+        Tick pause = 3 * kMdcCycles * bench.controlPeriod() / 2;
+        if (bursts_.empty() || now - bursts_.back().rises.back() > pause ||
+            bursts_.back().rises.size() == size_t(kFrameBits))
             bursts_.emplace_back();
         bursts_.back().rises.push_back(now);
         bursts_.back().bits.push_back(uint8_t(bit));
