@@ -37,9 +37,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It builds the model and runs its unit tests, regenerates and compares the CI
 cases, lints the RTL, checks that the lint fails on a copy with a planted
-syntax error and no build folder, checks the pin plan, runs the clock, unit, Ethernet,
-lane-memory, register-block and top-level benches, measures the top-level
-bench's line coverage, runs the whole image four-state in Icarus,
+syntax error and no build folder, checks the pin plan, runs the clock, unit,
+Ethernet, lane-memory, register-block and top-level benches, measures the
+top-level bench's line coverage, runs the whole image four-state in Icarus,
 synthesizes the whole design with `synth_ecp5`, packs it for the device, and
 runs the planted-fault check. It takes about 15 minutes.
 
