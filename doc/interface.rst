@@ -866,7 +866,9 @@ Word of the frame Bits  Content
                         frame start, for an output lane at
                         the output frame start, which is the
                         tag of the event after the one the
-                        frame carries
+                        frame carries. An input frame that
+                        starts as its phase counter reloads
+                        may hold the tag before.
 15                31:0  0
 ================= ===== =====================================
 

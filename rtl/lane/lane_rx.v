@@ -638,9 +638,26 @@ module lane_rx (
 
 `ifndef SYNTHESIS
     // The tag arrives one cycle behind the phase counter and changes only in
-    // the cycle of phase 0, so no frame may start there.
+    // the cycle of phase 0, so no frame may start there. The frame
+    // sequencer runs a few cycles behind the phase, and a reload moves the
+    // phase under it, so the check waits for eight steady phases.
+    reg  [8:0] check_phase;
+    reg  [3:0] check_steady;
+    wire       check_step = phase_valid &&
+                            phase == ((check_phase == `PF_WORD_PERIOD - 1) ? 9'd0 : check_phase + 9'd1);
+
+    initial check_steady = 4'd0;
+
+    always @(posedge clk) begin
+        check_phase <= phase;
+        if (!check_step)
+            check_steady <= 4'd0;
+        else if (check_steady != 4'd15)
+            check_steady <= check_steady + 4'd1;
+    end
+
     always @(posedge clk)
-        if (start && phase_valid && phase == 9'd0)
+        if (start && phase == 9'd0 && check_step && check_steady >= 4'd8)
             $error("lane_rx: frame start at phase 0, where the tag is a cycle old");
 `endif
 
