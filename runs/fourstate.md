@@ -3,7 +3,8 @@
 ## 1 Run
 
 `make four-state` and `make four-state GRADE=7` were run at commit 840bcbb
-with no uncommitted change to the RTL, in an empty build folder, with Icarus
+in an empty build folder, and again at 29b3d4b in a used one (93 of 93
+checks on each grade), with no uncommitted change to the RTL, with Icarus
 Verilog 13.0. The target builds `sim/fourstate/tb_fourstate.v` with the whole
 of `rtl/` and the timed primitive models of `sim/prims/` (`PF_PRIMS_TIMED`),
 and cuts the PHY reset to 512 control cycles as the top-level bench does. The
