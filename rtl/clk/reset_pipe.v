@@ -10,10 +10,11 @@ module reset_pipe (
 
     // Each copy must stay a flop of its own near its loads. Without keep,
     // synthesis merges every copy of one reset back into a single driver.
-    // The copy is asserted with its input, without a clock edge, because a
-    // domain reset rises while the domain's clock may be stopped, as in a
-    // clock loss, and the units behind the copy must be in reset on the
-    // first edge back.
+    // A domain reset rises while the domain's clock may be stopped, as in a
+    // clock loss, so both stages are set without a clock edge, and the units
+    // behind the copy are in reset on the first edge back. Only the first
+    // stage takes the incoming reset, which crosses the die. The second is
+    // set by the first, so that the placer keeps it beside its loads.
     reg stage_first;
     reg stage_last;
 
@@ -24,13 +25,17 @@ module reset_pipe (
 
     (* keep *)
     always @(posedge clk or posedge rst_in)
-        if (rst_in) begin
+        if (rst_in)
             stage_first <= 1'b1;
-            stage_last  <= 1'b1;
-        end else begin
+        else
             stage_first <= 1'b0;
-            stage_last  <= stage_first;
-        end
+
+    (* keep *)
+    always @(posedge clk or posedge stage_first)
+        if (stage_first)
+            stage_last <= 1'b1;
+        else
+            stage_last <= 1'b0;
 
     assign rst_out = stage_last;
 
