@@ -72,12 +72,9 @@ include sim/unit/lane_rx_mem/lane_rx_mem.mk
 
 # ---------------------------------------------------------------- lint and pins
 # The lint passes only on a zero exit of verilator and a log without errors.
-# Domain resets leave their synchronizers in their own domain, and the local
-# copies take them as asynchronous sets while the units take them as
-# synchronous resets, which SYNCASYNCNET would flag on every domain.
 lint:
 	@mkdir -p $(B)
-	verilator --lint-only -Wall -Wno-fatal -Wno-SYNCASYNCNET --timing $(INCLUDES) $(PRIMS) $(RTL) \
+	verilator --lint-only -Wall -Wno-fatal --timing $(INCLUDES) $(PRIMS) $(RTL) \
 	    --top-module $(TOP) > $(B)/lint.log 2>&1; status=$$?; \
 	    grep -E "^%(Error|Warning)" $(B)/lint.log | cut -d: -f1 | sort | uniq -c; \
 	    test $$status -eq 0 || { echo "lint: verilator exit $$status"; exit 1; }; \

@@ -206,10 +206,12 @@ module clock_reset (
     // W0 bank 7 and W1 bank 6 on the left, W2 bank 2 and W3 bank 3 on the right
     reg edge_stop;
     reg gearing_rst;
+    reg ddr_hold;
 
     initial begin
         edge_stop   = 1'b1;
         gearing_rst = 1'b1;
+        ddr_hold    = 1'b1;
     end
 
     genvar bank;
@@ -247,7 +249,7 @@ module clock_reset (
                 .CDIVX   (word_clk[bank])
             );
 
-            assign ddr_rst[bank] = gearing_rst;
+            assign ddr_rst[bank] = ddr_hold;
         end
     endgenerate
 
@@ -301,12 +303,21 @@ module clock_reset (
     // ---------------------------------------------------------------- sequencer
     // The gearboxes and dividers leave reset together while the edge clocks
     // are stopped, so every gearbox starts on the divider's first edge.
+    //
+    // An abort first raises every domain hold and the gearboxes' reset, and
+    // stops the PLLs, edge clocks and dividers only a step later. The local
+    // reset copies are plain flops and follow their domain reset on clock
+    // edges, so they must have taken it before their clocks stop, or the
+    // units behind them would run their first edges back on the state held
+    // at the stop. This rests on the PLL outputs running on while the
+    // reference is stopped.
     localparam STATE_RESET   = 3'd0;
     localparam STATE_LOCK    = 3'd1;
     localparam STATE_STOP    = 3'd2;
     localparam STATE_RELEASE = 3'd3;
     localparam STATE_START   = 3'd4;
     localparam STATE_RUN     = 3'd5;
+    localparam STATE_HALT    = 3'd6;
 
     localparam PLL_RESET_CYCLES = 9'd256;
     localparam STEP_CYCLES      = 9'd16;
@@ -348,7 +359,7 @@ module clock_reset (
         if (timer != 9'h1FF)
             timer <= timer + 9'd1;
 
-        if (abort) begin
+        if (abort && (state == STATE_RESET || state == STATE_LOCK)) begin
             state       <= STATE_RESET;
             timer       <= 9'd0;
             reset_done  <= 1'b0;
@@ -356,9 +367,27 @@ module clock_reset (
             pll_hold    <= 1'b1;
             edge_stop   <= 1'b1;
             gearing_rst <= 1'b1;
+            ddr_hold    <= 1'b1;
+            running     <= 1'b0;
+        end else if (abort && state != STATE_HALT) begin
+            state       <= STATE_HALT;
+            timer       <= 9'd0;
+            step_done   <= 1'b0;
+            ddr_hold    <= 1'b1;
             running     <= 1'b0;
         end else begin
             case (state)
+                STATE_HALT:
+                    if (step_done) begin
+                        state       <= STATE_RESET;
+                        timer       <= 9'd0;
+                        reset_done  <= 1'b0;
+                        step_done   <= 1'b0;
+                        pll_hold    <= 1'b1;
+                        edge_stop   <= 1'b1;
+                        gearing_rst <= 1'b1;
+                    end
+
                 STATE_RESET:
                     if (reset_done) begin
                         state      <= STATE_LOCK;
@@ -381,6 +410,7 @@ module clock_reset (
                         timer       <= 9'd0;
                         step_done   <= 1'b0;
                         gearing_rst <= 1'b0;
+                        ddr_hold    <= 1'b0;
                     end
 
                 STATE_RELEASE:

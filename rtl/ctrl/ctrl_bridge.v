@@ -197,7 +197,9 @@ module ctrl_bridge (
             req_last  <= 1'b1;
             busy_dom  <= 1'b0;
             ack_dom   <= 1'b0;
+            ready_dom <= 1'b0;
         end else begin
+            ready_dom <= 1'b1;
             req_last  <= req_sync;
 
             if (req_sync && !req_last && !busy_dom && !ack_dom) begin
@@ -215,14 +217,6 @@ module ctrl_bridge (
             end
         end
     end
-
-    // The ready flag falls with the domain reset at once, so that a domain
-    // whose clock has stopped reads as not ready on the control side.
-    always @(posedge clk_dom or posedge rst_dom)
-        if (rst_dom)
-            ready_dom <= 1'b0;
-        else
-            ready_dom <= !bridge_reset_sync;
 
     // addr_ctrl, we_ctrl and wdata_ctrl are stable while req is high. They
     // are taken on every rising request, which comes only while the domain

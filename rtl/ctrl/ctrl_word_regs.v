@@ -79,17 +79,12 @@ module ctrl_word_regs #(
     // The domain reset crosses the die from the clock and reset unit, so it
     // ends in a flop here. The bank leaves reset one cycle after the bridge's
     // domain half, and the first request needs at least four more to arrive.
-    // The flop is set with its input, so a stopped domain is in reset on its
-    // first edge back.
     reg rst_local;
 
     initial rst_local = 1'b1;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            rst_local <= 1'b1;
-        else
-            rst_local <= 1'b0;
+    always @(posedge clk)
+        rst_local <= rst;
 
     wire        count_done;
     wire [31:0] count_value;

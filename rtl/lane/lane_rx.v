@@ -97,12 +97,21 @@ module lane_rx (
     // ------------------------------------------------------------------------
 
     // The lane reset crosses the die from the central synchronizer, so it
-    // ends in a local copy and only the copy fans out. The lane leaves reset
-    // two cycles after its input falls, which is as soon as a register
-    // access checked against that input can arrive.
-    wire rst_local;
+    // ends in the first flop and only the second one fans out. The lane
+    // leaves reset two cycles after its input falls, which is as soon as a
+    // register access checked against that input can arrive.
+    reg rst_input;
+    reg rst_local;
 
-    reset_pipe local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+    initial begin
+        rst_input = 1'b1;
+        rst_local = 1'b1;
+    end
+
+    always @(posedge clk) begin
+        rst_input <= rst;
+        rst_local <= rst_input;
+    end
 
     // ------------------------------------------------------------------------
     // Nominal frame start

@@ -80,10 +80,16 @@ module lane_tx (
     // ------------------------------------------------------------------------
 
     // The word reset comes from one synchronizer for the whole bank edge.
-    // Two local flops give that route a full cycle.
-    wire reset;
+    // Two local flops give that route a full cycle. The keep stops synthesis
+    // from sharing them with the other lanes on the same reset.
+    reg  [1:0] reset_pipe;
+    wire       reset = reset_pipe[1];
 
-    reset_pipe local_reset (.clk(clk), .rst_in(rst), .rst_out(reset));
+    initial reset_pipe = 2'b11;
+
+    (* keep *)
+    always @(posedge clk)
+        reset_pipe <= {reset_pipe[0], rst};
 
     // ------------------------------------------------------------------------
     // Frame position
@@ -298,10 +304,7 @@ module lane_tx (
 
     wire [3:0] line_nibble = play_running ? play_nibble : frame_nibble;
 
-    // Cleared at once with the reset. After a clock loss the gearbox takes
-    // this register on the first word clock edge back, before a synchronous
-    // clear could act, and would send the nibble held at the stop.
-    always @(posedge clk or posedge reset)
+    always @(posedge clk)
         if (reset)
             tx_nibble <= 4'h0;
         else

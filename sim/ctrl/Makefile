@@ -31,10 +31,8 @@ wrong: $(BUILD)/tb_ctrl_regs
 	grep -q 'FAIL deliberately wrong' $(BUILD)/tb_ctrl_regs_wrong.log
 	grep '^tb_ctrl_regs:' $(BUILD)/tb_ctrl_regs_wrong.log
 
-# The domain resets are synchronous resets of the register blocks and
-# asynchronous clears of the bridges' ready flags.
 lint:
-	verilator --lint-only -Wall -Wno-SYNCASYNCNET $(INCLUDE) --top-module ctrl_regs $(RTL)
+	verilator --lint-only -Wall $(INCLUDE) --top-module ctrl_regs $(RTL)
 
 clean:
 	rm -f $(BUILD)/tb_ctrl_regs $(BUILD)/tb_ctrl_regs*.log
