@@ -219,18 +219,15 @@ offset and does not stop it.
 4.1 Domain Resets
 -----------------
 
-Every reset is active high. The control domain computes a hold level for
-each domain and lane, and a synchronizer in the destination clock asserts
-the reset at once and releases it on the third clean edge. Every local copy
-of a domain reset, the two-flop copies beside the units and the
-transmitter's and the receiver's own included, is asserted at once with its
-domain reset, without a clock edge, and released on clock edges. A domain
-whose clock has stopped, as in a clock loss, is therefore in reset on its
-first edge back. The domain logic uses its reset synchronously, except the
-transmitter's output register, which is cleared at once too, so every output
-line is at 0 from a clock loss until the first frame after it. A register
-bridge's ready flag falls at once with its domain reset, so a stopped domain
-reads as not ready. The resets and their hold conditions are listed below.
+Every reset is active high and is used synchronously by its domain. The
+control domain computes a hold level for each domain and lane, and a
+synchronizer in the destination clock asserts the reset at once and releases
+it on the third clean edge. The units take their reset through local
+two-flop copies, which follow it on clock edges. At a clock loss or a PLL
+unlock the sequencer therefore raises every hold a step before it stops the
+clocks (section 5), so that every copy, unit and register bridge is in reset
+before its clock stops and on its first edge back. The resets and their hold
+conditions are listed below.
 
 ================= ============= ====================================================
 Reset             Clock         Held while
@@ -244,7 +241,8 @@ word_rst[w]       word_clk[w]   start-up not done or soft_reset_word[w]
 word_bank_rst[w]  word_clk[w]   as word_rst[w], through a synchronizer of its own
 word_phase_rst[w] word_clk[w]   as word_rst[w] (the same signal)
 lane_rst[l]       word of lane  as word_rst of its domain, or soft_reset_lane[l]
-ddr_rst[w]        none          gearbox reset of the start-up sequence
+ddr_rst[w]        none          gearbox reset of the start-up sequence, and from
+                                the start of a halt step
 ================= ============= ====================================================
 
 The phase resets serve the ``event_phase`` counters. An event reset sets the
@@ -288,8 +286,14 @@ Step  Action                                                     Leaves after
 ===== ========================================================== ================
 
 The sequencer takes its timer compares, the lock and the abort condition
-through flops, so every step lasts one cycle beyond its count of 256 or 16,
-and a loss or an unlock returns it to step 1 one cycle after it is seen.
+through flops, so every step lasts one cycle beyond its count of 256 or 16.
+A loss or an unlock seen in steps 1 and 2 restarts step 1 one cycle later.
+Seen in a later step, it starts a halt step one cycle later: start-up done
+falls, so every domain hold rises, and the gearboxes are reset, which puts
+every output line at 0. The PLLs, the edge clocks and the dividers keep
+running for the 17 cycles of the halt step, in which every local reset copy
+takes its reset, and step 1 follows. This relies on the PLL outputs running
+on without their reference, as the PLL model does (section 6).
 
 The gearboxes leave reset together with the dividers and before the edge
 clocks start, so that every gearbox of a bank starts on the divider's first
@@ -314,9 +318,9 @@ loss report                      ``clock_loss``, one control-cycle pulse, one
                                  cycle after machine_ok falls
 ================================ ==============================================
 
-On a loss every PLL is reset and every machine-derived domain is held, and
-the release waits for the return, the PLL reset time, all three LOCK signals
-and the start-up sequence. The toggle is used because a PLL keeps running
+On a loss every machine-derived domain is held, every PLL is reset a halt
+step later, and the release waits for the return, the PLL reset time, all
+three LOCK signals and the start-up sequence. The toggle is used because a PLL keeps running
 without its reference and LOCK holds its last value. The loss pulse is
 counted by the register block. A gap shorter than 64 control cycles is not a
 loss. It shifts the next markers against the free-running event clock,

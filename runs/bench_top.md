@@ -3,8 +3,8 @@
 ## 1 Runs
 
 The top-level Verilator bench (`sim/top/`) was last run on the RTL of
-commit aef8798 (full runs) and 29b3d4b (short sets), which differ only in a
-simulation check of the receiver, and before them on e00ebcd, 7a65e80,
+commit cd207ae, and before it on aef8798 and 29b3d4b, which carried
+asynchronous reset copies (`pnr_reset_copies.md`), and on e00ebcd, 7a65e80,
 bfca58c and b2aad8f. `make tb-full tb-full-g7` and `make tb-short
 tb-short-g7` ran in the working tree holding each commit's RTL and bench.
 The short runs take the 13 committed case files, the nine reset, clock-loss
@@ -24,16 +24,18 @@ The results per target are listed below.
 
 | Target | Commit | Runs | Frames passed / failed | Worst latency | Mean latency | Event period |
 |---|---|---|---|---|---|---|
-| tb-short | 29b3d4b | 38 pass | 34,456 / 0 | 2579.5 ns (gen_mixed) | 2557.0 ns | 899.10–900.90 ns |
-| tb-short-g7 | 29b3d4b | 38 pass | 34,396 / 0 | 2695.4 ns (gen_edges) | 2674.0 ns | 899.10–900.90 ns |
-| tb-full | aef8798 | 1 pass | 80,008 / 0 | 2578.6 ns | 2553.7 ns | 900.00 ns mean, 899.10–900.90 |
-| tb-full-g7 | aef8798 | 1 pass | 80,008 / 0 | 2695.4 ns | 2670.4 ns | 900.00 ns mean, 899.10–900.90 |
+| tb-short | cd207ae | 38 pass | 34,456 / 0 | 2579.5 ns (gen_mixed) | 2557.0 ns | 899.10–900.90 ns |
+| tb-short-g7 | cd207ae | 38 pass | 34,396 / 0 | 2695.4 ns (gen_edges) | 2674.0 ns | 899.10–900.90 ns |
+| tb-full | cd207ae | 1 pass | 80,008 / 0 | 2578.6 ns | 2553.7 ns | 900.00 ns mean, 899.10–900.90 |
+| tb-full-g7 | cd207ae | 1 pass | 80,008 / 0 | 2695.4 ns | 2670.4 ns | 900.00 ns mean, 899.10–900.90 |
+
+aef8798 and 29b3d4b gave the same figures in these targets.
 
 At e00ebcd and 7a65e80 the short sets (30 runs) gave the same worst
 figures, and the full runs 2561.9 and 2678.7 ns worst (means 2552.5 and
-2669.2 ns). The full runs at aef8798 moved by 16.7 ns worst and 1.2 ns mean
-with the same events, which is the seed effect described below: the mended
-reset copies and marker capture add registers and change the random draw.
+2669.2 ns). The full runs from aef8798 on moved by 16.7 ns worst and 1.2 ns mean
+with the same events, which is the seed effect described below: the marker
+capture and the MDIO master add registers and change the random draw.
 
 At b2aad8f the same targets gave 2578.6 and 2695.4 ns worst in the short
 sets and 2566.1 and 2682.9 ns worst (means 2556.7 and 2673.4 ns) in the full
@@ -71,8 +73,9 @@ notes.
 ## 3 Gap, clock-loss and MDIO reset runs
 
 Eight runs were added to the short set, written against the documents, and
-were seen to fail on 049f449 before the RTL changes of aef8798 and 29b3d4b.
-Each passes on both grades at 29b3d4b.
+were seen to fail on 049f449 before the RTL changes of aef8798 to cd207ae.
+Each passes on both grades at 29b3d4b and at cd207ae, where the clock loss
+is mended in the start-up sequencer instead of in the reset copies.
 
 | Run | Input | Checks | On 049f449 |
 |---|---|---|---|

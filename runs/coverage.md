@@ -11,7 +11,7 @@ with three runs at once, merges the coverage files of the runs with
 per run after the model's final blocks, and the target fails if a run leaves
 no file.
 
-The latest run is at 29b3d4b, where the short set holds 38 runs; it is
+The latest run is at cd207ae, where the short set holds 38 runs; it is
 given first in section 2. At 840bcbb all 30 runs passed (27,208 frames, 0
 failed) and left 30 files. The target
 took 1 min 19 s of wall time, including the model library, a build of 49 s and
@@ -28,13 +28,13 @@ so all 93 of these lines were hit, and with them the total is 96.1%.
 
 ## 2 Results
 
-At 29b3d4b all 38 runs passed (34,456 frames, 0 failed), left 38 files and
-gave 96.1% of 3,465 lines (3,329 hit), in 48 s of runs after a build of
-106 s. Per folder: rtl/clk 208 of 213, rtl/common 3 of 3, rtl/ctrl 566 of
-658, rtl/eth 927 of 940, rtl/lane 411 of 418, rtl/pf 424 of 424,
-rtl/region 460 of 474, rtl/sort 323 of 323 and rtl/top 7 of 12. At
-7a65e80 the total was 3,459 lines with 3,323 hit. The groups of section 3
-were not recounted at 29b3d4b.
+At cd207ae all 38 runs passed (34,456 frames, 0 failed), left 38 files and
+gave 96.1% of 3,483 lines (3,347 hit). Per folder: rtl/clk 221 of 226,
+rtl/common 3 of 3, rtl/ctrl 562 of 654, rtl/eth 927 of 940, rtl/lane 420
+of 427, rtl/pf 424 of 424, rtl/region 460 of 474, rtl/sort 323 of 323 and
+rtl/top 7 of 12. At 29b3d4b it gave 96.1% of 3,465 lines and at 7a65e80
+96.1% of 3,459 lines. The groups of section 3 were not recounted after
+7a65e80.
 
 The line coverage per folder of `rtl/` at 840bcbb is listed below.
 

@@ -3,7 +3,7 @@
 ## 1 Run
 
 `make four-state` and `make four-state GRADE=7` were run at commit 840bcbb
-in an empty build folder, and again at 29b3d4b in a used one (93 of 93
+in an empty build folder, and again at cd207ae in a used one (93 of 93
 checks on each grade), with no uncommitted change to the RTL, with Icarus
 Verilog 13.0. The target builds `sim/fourstate/tb_fourstate.v` with the whole
 of `rtl/` and the timed primitive models of `sim/prims/` (`PF_PRIMS_TIMED`),
