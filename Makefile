@@ -7,7 +7,7 @@ override BUILD := $(abspath $(BUILD))
 B       := $(BUILD)
 GRADE   ?= 8
 SEEDS   ?= 1 2 3 4
-SEED    ?= 2
+SEED    ?= 3
 export TMPDIR ?= /tmp
 
 RTL      := $(sort $(wildcard rtl/*/*.v))

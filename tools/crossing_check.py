@@ -13,7 +13,9 @@ held stable and qualified by a synchronized level, and both must arrive
 within one destination clock period (interface document, clock-domain
 crossings). The start-up resets of the lane gearboxes are released while the
 edge clocks are stopped, which bounds them by the 16 control cycles before
-the clocks start (pins and clocks document, start-up sequence)."""
+the clocks start (pins and clocks document, start-up sequence). The
+gearboxes' reset is raised at a halt while the clocks run, and its
+asynchronous assertion needs no bound."""
 
 import argparse
 import json
@@ -32,6 +34,7 @@ PERIODS_NS = {
 EXCEPTIONS = [
     (r"clocks\.gearing_rst", 128.0, "gearbox reset, released 16 control cycles before the edge clocks start"),
     (r"clocks\.edge_stop", 128.0, "edge clock stop, held 16 control cycles in the start-up sequence"),
+    (r"clocks\.ddr_hold", 128.0, "gearbox reset, released with gearing_rst and raised at a halt, where only its assertion counts"),
 ]
 
 

@@ -50,41 +50,41 @@ Outside CI:
 | `make pnr GRADE=8` | place and route on the seeds in `SEEDS`, with the fixed sites of `pnr/floorplan.py` (`EXPLORE=1` keeps failing runs, not for sign-off) |
 | `make pnr-summary GRADE=8` | Fmax table, placement picture, per-unit utilization, clock-crossing check, hold bound, and RGMII, lane and marker pin checks of the routed runs; fails if any of them fails |
 | `make netlist-smoke` | top-level bench runs on the synthesized netlist (16 minutes, 8 GB) |
-| `make bitstream GRADE=8` | bitstream of the committed seed, `SEED` (2) |
+| `make bitstream GRADE=8` | bitstream of the committed seed, `SEED` (3) |
 | `make tb-full tb-full-g7` | full-length runs of 10,000 generated events per grade |
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
 | `make release` | all of the above from a clean checkout |
 
 ## Status
 
-The RTL figures below come from commit 7a65e80 and the runs recorded in
+The RTL figures below come from commit cd207ae and the runs recorded in
 `runs/`: the benches in `runs/bench_top.md`, coverage and the four-state run
 in `runs/coverage.md` and `runs/fourstate.md` (both also run by `make
-test`), and the place-and-route runs of the complete image
-in `runs/pnr_flag_copies.md` (set O). Later commits change only documents,
-run records, the netlist smoke test, the Makefile's committed seed, the
-check tools' shared code and, in the MDIO master, the spelling of one
-expression (the next bit count, used where `bit_count + 1` was written).
+test`), the netlist smoke test in `runs/netlist.md`, and the place-and-route
+runs of the complete image in `runs/pnr_reset_copies.md` (set R). Later
+commits change only documents and run records. Figures marked set O come
+from `runs/pnr_flag_copies.md` at 7a65e80.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
 | RTL against the model, all 8 output lanes | 80,008 frames per grade of 10,000 mixed events, 0 failed | `runs/bench_top.md` |
-| CI set, reset, clock-loss, swap and Ethernet scenarios | 30 of 30 runs pass on each grade, no listed miss | `runs/bench_top.md` |
-| Worst per-event latency, simulation | 2561.9 ns (grade 8), 2678.7 ns (grade 7) in the full runs, 2579.5 and 2695.4 ns in the short sets, ceiling 2800 ns | `runs/bench_top.md` |
+| CI set, reset, clock-loss, swap and Ethernet scenarios | 38 of 38 runs pass on each grade, no listed miss, among them machine clock gaps with the marker held, every output line after a clock loss and MDIO frames across a control reset | `runs/bench_top.md` |
+| Worst per-event latency, simulation | 2578.6 ns (grade 8), 2695.4 ns (grade 7) in the full runs, 2579.5 and 2695.4 ns in the short sets, against the budgets of 2587.5 and 2704.2 ns (specification section 8.1) and the 2800 ns ceiling | `runs/bench_top.md` |
 | Sustained event period | 900.00 ns back to back on both grades | `runs/bench_top.md` |
 | Ethernet control plane through the pins | ARP, ping, register protocol with every identifier case, bad and back-to-back frames, receive and control resets, weight table loaded in mid-traffic, playback on 24 lanes, spy read-back, counters against the model | `runs/bench_top.md`, `doc/verification.rst` |
-| Line coverage of the top-level bench | 96.1% of 3,459 RTL lines at 7a65e80, bar 90% | `runs/coverage.md` |
-| Netlist smoke test | 3 runs of the short set on the synthesized grade 8 netlist, 2,384 frames, 0 failed; the whole short set 30 of 30 with the RTL's figures | `runs/netlist.md` |
+| Line coverage of the top-level bench | 96.1% of 3,483 RTL lines, bar 90% | `runs/coverage.md` |
+| Netlist smoke test | 3 runs of the short set on the synthesized netlist of each grade, 2,384 frames each, 0 failed; the whole short set 30 of 30 with the RTL's figures at ad4fd81 (grade 8) | `runs/netlist.md` |
 | Four-state run of the whole image | no x or z at any driven output or checked control signal after reset, both grades | `runs/fourstate.md` |
 | Block benches | MAC 23 tests at ±100 ppm, engine 40, lane memories 12, register block 418, regionizer, engine and weighting benches | `make test` |
+| Lint | fails on a verilator error, an error line or a log it cannot write, shown on a planted syntax error with no build folder | `make lint-check` |
 | Lane memories kept | 78 EBR synthesized: 48 input lanes, 16 output lanes, 4 Ethernet, 10 main path | `runs/control_plane.md` |
-| Complete image, grade 8 | seeds 2 and 3 of set O meet every clock: seed 2 algorithm 131.0 MHz, control 149.0, Ethernet receive 145.6, word clocks 137.0 to 142.2 (targets 120, 125, 125, 120); all four seeds meet the algorithm, control and Ethernet receive clocks | `runs/pnr_flag_copies.md`, set O |
-| Clock crossings, grade 8 | every endpoint within its bound on all seeds of sets K to O, the marker tag at 2.6 ns at worst against 8.33 ns | `runs/pnr_flag_copies.md` |
-| Hold | every register input bounded above zero on every run of sets K to O (0.23 ns at worst), no violation reported by nextpnr | `runs/hold.md`, `runs/pnr_flag_copies.md` |
-| RGMII pins, both grades | IOLOGIC in their own pads, receive D_clock − D_data −0.076 to 0.446 ns against −0.795 to 0.903 (grade 8) and −0.747 to 0.885 (grade 7), transmit skew 0.034 ns against 0.4 | `runs/pnr_flag_copies.md` |
-| Lane and marker pins, both grades | every lane check met; marker sampled 2.8 to 3.4 ns before the machine clock edge at the balls on every seed, margins 16.7 and 3.0 ns against the assumed upstream timing | `runs/pnr_flag_copies.md`, `doc/pins_clocks.rst` section 13 |
+| Complete image, grade 8 | seeds 1 and 3 of set R meet every clock: seed 3 algorithm 130.4 MHz, control 131.7, Ethernet receive 155.2, word clocks 143.3 to 152.3 (targets 120, 125, 125, 120); seed 2 meets all but word clock 0 (119.2 MHz) | `runs/pnr_reset_copies.md`, set R |
+| Clock crossings, both grades | every endpoint within its bound on the finished seeds of set R, the marker tag at 1.66 ns (grade 8) and 3.54 ns (grade 7) at worst against 8.33 ns | `runs/pnr_reset_copies.md` |
+| Hold | every register input bounded above zero on every finished run of set R (0.314 ns at worst), no violation reported by nextpnr | `runs/hold.md`, `runs/pnr_reset_copies.md` |
+| RGMII pins, both grades | IOLOGIC in their own pads, receive D_clock − D_data −0.076 to 0.138 ns against −0.795 to 0.903 (grade 8) and −0.747 to 0.885 (grade 7), transmit skew 0.034 ns against 0.4 | `runs/pnr_reset_copies.md` |
+| Lane and marker pins, both grades | every lane check met; marker sampled 2.8 to 3.4 ns before the machine clock edge at the balls on every seed, margins 16.7 and 3.0 ns against the assumed upstream timing | `runs/pnr_reset_copies.md`, `doc/pins_clocks.rst` section 13 |
 | Units out of context | regionizer 171.8–178.5 MHz, transmitter 190.8–195.1, receiver with memories 190.6–195.7, MAC 206–217, engine 195–211 (target 160 or 166) | `runs/units_ooc.md` |
 | I/O and clock structure places and routes | both grades, four seeds | `runs/io_proof.md` |
 | Protocol models | identifier rule and bank swap pass, flawed variants fail | `runs/formal.md` |
@@ -94,45 +94,48 @@ expression (the next bit count, used where `bit_count + 1` was written).
 
 | Item | Best figure | Run |
 |---|---|---|
-| Complete image, grade 8, other seeds | seed 4 misses word clock 2 at 117.8 MHz and seed 1 at 98.4 MHz | `runs/pnr_flag_copies.md`, set O |
-| Complete image, grade 7 (2 seeds) | algorithm clock met on both seeds (114.4 and 117.1 MHz against 100); control clock 121.6 and 124.7 MHz (125), Ethernet receive 126.9 and 118.7 (125), word clocks 87.5 to 133.4 (120) | `runs/pnr_flag_copies.md`, set O |
-| Utilization, complete image | 70,549 LUT sites (84%), 55,099 FF, 78 EBR, 69 multipliers, estimate 48,600 / 132 / 94 | `runs/pnr_flag_copies.md`, set O |
+| Complete image, grade 8, other seeds | seed 2 misses word clock 0 at 119.2 MHz; seed 4 stalled at the end of routing | `runs/pnr_reset_copies.md`, set R |
+| Complete image, grade 7 (3 seeds) | algorithm clock met on every seed (101.8 to 114.0 MHz against 100); control clock 124.2 to 131.9 MHz (125), Ethernet receive 121.3 to 139.2 (125), word clocks 111.5 to 135.8 (120); seed 1 stalled in routing | `runs/pnr_reset_copies.md`, set R |
+| Utilization, complete image | 70,535 LUT sites (84%), 55,102 FF, 78 EBR, 69 multipliers, estimate 48,600 / 132 / 94 | `runs/pnr_reset_copies.md`, set R |
 | Control plane LUTs | 7,327 LUTs synthesized and 4 EBR, against 3,500 and 4 | `runs/control_plane.md` |
 | Weighting and sort unit out of context | 157.8 and 158.8 MHz on grade 8, target 160 | `runs/units_ooc.md` |
-| Sign-off run | no run without `--timing-allow-fail` yet | |
+| Sign-off run | seed 2 without `--timing-allow-fail` fails word clock 0 at 119.15 MHz; the committed seed is now 3, not yet run without the option | `runs/pnr_reset_copies.md` |
 
 ## Known issues
 
 Each item says what is missing or failing and why.
 
-1. **Grade 8 meets every clock on two seeds of four.** In set O (commit
-   7a65e80) seeds 2 and 3 meet every clock, every crossing bound and every
-   pin, hold and budget check; seed 4 misses word clock 2 at 117.8 MHz and
-   seed 1 at 98.4 MHz, while all four seeds meet the algorithm, control and
-   Ethernet receive clocks (`runs/pnr_flag_copies.md`). Sets K, L and N
-   met two seeds of four each, against one for set J. The misses
-   left are flops placed among distant loads: the phase counter's valid
-   flag, whose next-state logic synthesis shares with its copies so that the
-   shared LUT can land beside a distant copy, and a transmitter's frame tag
-   placed beside the output buffer RAM it addresses. The image fills 84% of
-   the LUT sites. The next fixes are a one-cycle-late status flop for the
+1. **Grade 8 meets every clock on two seeds of four.** In set R (commit
+   cd207ae) seeds 1 and 3 meet every clock, every crossing bound and every
+   pin, hold and budget check; seed 2 misses word clock 0 at 119.2 MHz and
+   seed 4 stalled at the end of routing (`runs/pnr_reset_copies.md`). Sets
+   K, L, N and O met two seeds of four each, against one for set J. The
+   committed seed moved from 2 to 3 after set R, and neither seed has a
+   sign-off run without `--timing-allow-fail` that meets: seed 2's fails on
+   word clock 0. The misses left are flops placed among distant loads: the
+   phase counter's reload and valid flag, whose next-state logic synthesis
+   shares with its copies, and, in set O, a transmitter's frame tag placed
+   beside the output buffer RAM it addresses. The image fills 84% of the
+   LUT sites. The next fixes are a one-cycle-late status flop for the
    register bank, the flag's next-state logic kept apart from its copies,
-   and a copy of the frame tag for the buffer address. The target stays
-   120 MHz.
-2. **Grade 7 is not closed.** On both seeds of set O the algorithm clock
-   meets 100 MHz (114.4 and 117.1 MHz), and the control clock reaches 121.6
-   and 124.7 MHz against 125, the Ethernet receive clock 126.9 and 118.7 MHz,
-   and the word clocks 87.5 to 133.4 MHz against 120
-   (`runs/pnr_flag_copies.md`). The paths are those of item 1 with the
+   and a copy of the frame tag for the buffer address. Router1 stalled on
+   one seed of each grade in set R and on two grade 8 seeds of set P. The
+   target stays 120 MHz.
+2. **Grade 7 is not closed.** On the three finished seeds of set R the
+   algorithm clock meets 100 MHz (101.8 to 114.0 MHz), and the control
+   clock reaches 124.2 to 131.9 MHz against 125, the Ethernet receive clock
+   121.3 to 139.2 MHz, and the word clocks 111.5 to 135.8 MHz against 120.
+   Seed 4 misses only word clock 0, at 114.6 MHz
+   (`runs/pnr_reset_copies.md`). The paths are those of item 1 with the
    slower fabric, with the word banks' reset into the bridges and the MDIO
    bit count besides. The lane FIFO's write enable, which reaches its LUT
    RAM across the die, cannot take a registered write port: with one, the
    grade 7 `control_reset` run counts 5 schedule errors, because the
    regionizer has no spare cycle for it. The grade 7 image keeps the same
-   logic and is not grown. On grade 7 the clock monitor's toggle reaches its
+   logic and is not grown. On grade 7 the clock monitor's toggle reached its
    first synchronizer flop in 8.50 ns (set N seed 2) and 8.29 ns (set O seed
    1) against the 8.00 ns bound of one control period; the toggle changes
-   once in 50 ns.
+   once in 50 ns. It met its bound on every finished seed of set R.
 3. **Units over their LUT estimates.** Per unit in the routed complete image
    (`runs/pnr_flag_copies.md`, set O seed 2): receivers with their FIFOs and
    memories 15,864 LUT sites (estimate 6,000), linking array with the pileup
@@ -164,10 +167,9 @@ Each item says what is missing or failing and why.
 6. **The weighting and sort unit misses its out-of-context target**, 157.8
    and 158.8 MHz against 160 on grade 8 (`runs/units_ooc.md`), on sorter and
    weight-table paths.
-7. **Release checks not yet run:** the four-seed sign-off without
-   `--timing-allow-fail`, and the netlist smoke test on grade 7 (its target
-   takes `GRADE=7` but has not run). Line coverage, the four-state run, the
-   grade 8 netlist smoke test and the hold bound are in place
+7. **Release checks not yet met:** the four-seed sign-off without
+   `--timing-allow-fail` (item 1). Line coverage, the four-state run, the
+   netlist smoke test on both grades and the hold bound are in place
    (`runs/coverage.md`, `runs/fourstate.md`, `runs/netlist.md`,
    `runs/hold.md`). The netlist build takes 16 minutes and 8 GB, so it runs
    in `make release`, not in CI. nextpnr-ecp5 checks hold itself but prices global clock
@@ -178,7 +180,13 @@ Each item says what is missing or failing and why.
    width (4.2 ns), set-up and hold window and PLL lock time in the primitive
    models, the PLL static phase error (0.25 ns), the PHY's internal-delay
    strapping, its 10 ms reset, the RGMII board skews and the marker's
-   upstream timing are assumptions, not data-sheet or board values.
+   upstream timing are assumptions, not data-sheet or board values. The
+   clock-loss mend also assumes that the PLL outputs run on without their
+   reference for the 17 control cycles of the sequencer's halt step, as the
+   PLL model does: the local reset copies take their reset on their own
+   clocks in that step (`doc/pins_clocks.rst` section 5). Copies set
+   without a clock edge did not depend on it, but cost up to 7.4 ns of
+   routing in the placed image (`runs/pnr_reset_copies.md`).
 9. **Sorter structure differs from the plan.** Neutrals are inserted two per
    cycle into the charged top 12 instead of sorting networks and a merge,
    because the networks with their multiplexers cost more LUTs.
@@ -207,8 +215,18 @@ Each item says what is missing or failing and why.
     block RAMs.
 14. **Worst latency depends on the bench seed and the clock models.** The
     same events give a worst latency of 2582.8 ns at 863da49, 2566.1 ns from
-    a365396 on and 2561.9 ns from 8f03316 on, where the event clock comes
-    from another PLL model with another phase, because the seed's random
-    register contents and clock phases are drawn differently when registers
-    or clocks change (`runs/bench_top.md`). All runs stay below the 2.8 µs
-    ceiling.
+    a365396 on, 2561.9 ns from 8f03316 on, where the event clock comes
+    from another PLL model with another phase, and 2578.6 ns from aef8798
+    on, because the seed's random register contents and clock phases are
+    drawn differently when registers or clocks change (`runs/bench_top.md`).
+    All runs stay below the specification's budget of 2587.5 ns and the
+    2.8 µs ceiling.
+15. **Gap and reload runs leave cases out.** `machine_gap` uses a gap of 4
+    machine cycles on grade 7, because 3 cycles fired no assertion there on
+    the earlier RTL in ten bench seeds. No run writes MARKER_DELAY while
+    events run, because the bench's model of the lanes realigning after a
+    lasting phase move does not match the design at the event of the move
+    yet. The existing `clock_loss` runs do not check the output lines,
+    which `clock_loss_lines` does. A trial with a 1-cycle gap gave an event
+    with masked lanes and ALGO_PHASE_ERRORS at 0 on grade 7, which was not
+    examined further (`runs/bench_top.md` section 3).

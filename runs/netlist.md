@@ -2,7 +2,14 @@
 
 ## 1 Run
 
-`make netlist-smoke` was run at commit ad4fd81, in a copy of the commit
+`make netlist-smoke` was last run at commit cd207ae on both grades (`make
+netlist-smoke` and `make netlist-smoke GRADE=7`, the default three runs
+each), in a snapshot of the commit beside eight place-and-route runs. Each
+grade passed its 3 runs with 2,384 frames and 0 failed, with worst
+latencies of 2561.9 ns (grade 8) and 2678.7 ns (grade 7), as on the RTL.
+The rest of this record is from the first run.
+
+`make netlist-smoke` was first run at commit ad4fd81, in a copy of the commit
 with no uncommitted change to the RTL and the files of `sim/netlist/` added,
 in an empty build folder. The target takes the JSON netlist of `make synth`
 (grade 8), writes it out as Verilog with yosys and builds the top-level bench

@@ -18,7 +18,75 @@ netlists of set R are those of the current RTL.
 
 ## 2 Results
 
-SET_Q_RESULTS
+Set R, grade 8, in MHz. Seeds 1 and 3 meet every clock. Seed 4 stalled at
+the end of routing (113 arcs left, 277 s per 1,000 iterations after 3,118 s)
+and was stopped.
+
+| Clock | Target | s1 | s2 | s3 |
+|---|---|---|---|---|
+| algo_clk | 120 | 126.2 | 129.9 | 130.4 |
+| ref_clk_125 | 125 | 141.0 | 139.8 | 131.7 |
+| rgmii_rxc | 125 | 150.7 | 157.8 | 155.2 |
+| word_clk[0] | 120 | 127.3 | 119.2 (fail) | 143.3 |
+| word_clk[1] | 120 | 153.9 | 151.6 | 144.3 |
+| word_clk[2] | 120 | 158.2 | 148.0 | 147.9 |
+| word_clk[3] | 120 | 144.1 | 154.8 | 152.3 |
+| event_clk | 40 | 152.4 | 176.7 | 183.5 |
+
+Set R, grade 7, in MHz. Seed 1 was stopped with some 31,000 arcs left
+after 3,709 s, its progress having slowed to a few hundred arcs in 14,000
+iterations.
+
+| Clock | Target | s2 | s3 | s4 |
+|---|---|---|---|---|
+| algo_clk | 100 | 113.0 | 101.8 | 114.0 |
+| ref_clk_125 | 125 | 131.9 | 124.2 (fail) | 127.1 |
+| rgmii_rxc | 125 | 139.2 | 121.3 (fail) | 130.2 |
+| word_clk[0] | 120 | 113.7 (fail) | 135.8 | 114.6 (fail) |
+| word_clk[1] | 120 | 111.5 (fail) | 116.0 (fail) | 122.0 |
+| word_clk[2] | 120 | 114.5 (fail) | 126.3 | 125.8 |
+| word_clk[3] | 120 | 132.6 | 127.1 | 129.9 |
+| event_clk | 40 | 158.9 | 162.3 | 145.7 |
+
+Router1 took 2,289 to 2,762 s on grade 8 and 3,296 to 3,578 s on grade 7,
+beside up to eleven other jobs. Seed 2 was also run without
+`--timing-allow-fail`, as a sign-off run: it placed and routed exactly as
+its exploration run and ended with `ERROR: Max frequency for clock
+'$glbnet$word_clk[0]': 119.15 MHz (FAIL at 120.02 MHz)`. The Makefile's
+committed seed is therefore 3, chosen after these results, and a run of
+seed 3 without the option has not been made.
+
+The worst paths left are those of set O. On grade 8 seed 2 and on grade 7
+the word clocks end in the phase counter's reload and valid flag:
+
+    clk-to-q  0.395 word_domain[0].phase_counter.toggle_sync
+    routing   1.886 -> word_domain[0].phase_counter.early_LUT4_B_C_LUT4_Z
+    routing   1.543 -> word_domain[0].phase_counter.reload_LUT4_Z
+    routing   3.182 -> word_domain[0].phase_counter.phase_valid     8.39 ns
+
+No worst path within a clock of set R starts at a reset copy. The complete image
+uses 70,535 LUT sites (84%), 55,102 flip-flops, 78 EBR and 69 multipliers
+(grade 8 seed 3).
+
+The checks of `make pnr-summary` on the finished seeds give the results
+below.
+
+| Check | Grade 8 (s1 to s3) | Grade 7 (s2 to s4) |
+|---|---|---|
+| clock crossings | 96 rows met, marker tag 1.66 ns at worst against 8.33 | 96 rows met, marker tag 3.54 ns at worst |
+| hold bound | met on every capture clock, 0.342 ns at worst | met, 0.314 ns at worst |
+| RGMII receive, D_clock − D_data | −0.050 to 0.074 ns against −0.795 to 0.903 | −0.076 to 0.138 ns against −0.747 to 0.885 |
+| RGMII transmit skew | 0.034 ns against 0.4 | 0.007 ns against 0.4 |
+| lane and marker pins | 297 checks met, marker sampled −3.351 to −2.777 ns, margins 16.8 and 3.0 ns | 297 checks met, sampled −3.425 to −2.817 ns, margins 16.7 and 3.0 ns |
+
+The first crossing check of grade 7 failed on seeds 2 and 3, at 8.65 and
+8.35 ns against 8.33, on the new gearbox reset flop `ddr_hold`, which
+reaches the input gearboxes across the die. Like `gearing_rst` it is
+released only in step 4 of the start-up, while the edge clocks are stopped,
+and it is raised at a halt, where only its asynchronous assertion counts.
+`tools/crossing_check.py` gives it the bound of `gearing_rst`, 128 ns.
+
+The placement of grade 8 seed 3 is shown in `placement_reset_copies_g8.png`.
 
 ## 3 Sets P and Q
 
@@ -112,5 +180,5 @@ not traced. In set Q the algorithm reset reaches the first stages only.
 ## 4 Not checked
 
 The crossing, hold, RGMII, lane and marker checks of `make pnr-summary`
-were not run on set P, because no seed met its clocks and set Q replaced
-it.
+were not run on sets P and Q, which set R replaced. Set R has no finished
+grade 8 seed 4 or grade 7 seed 1, and no sign-off run of seed 3.
