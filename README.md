@@ -41,7 +41,7 @@ syntax error and no build folder, checks the pin plan, runs the clock, unit,
 Ethernet, lane-memory, register-block and top-level benches, measures the
 top-level bench's line coverage, runs the whole image four-state in Icarus,
 synthesizes the whole design with `synth_ecp5`, packs it for the device, and
-runs the planted-fault check. It takes about 15 minutes.
+runs the planted-fault check. A clean run took 27 minutes at 2594fee.
 
 Outside CI:
 
